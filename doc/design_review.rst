@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it and
+worked concrete cases through it. Each finding below has a failing case, a
+severity, the fix taken into the specification, and the test or run that
+covers it. Findings R-12 and R-13 were found later, when the framing rules and
+the handshake were written down in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Frame 15 with the last flag ends with TLAST on beat 120 and is dropped.
+       The tile stays open and every later frame 0 is dropped for its tag. A
+       rejected last frame never starts the drain.
+     - high
+     - Frame 0 always closes an open tile. A last-frame window with the tile's
+       tag closes it whether accepted, rejected or dropped. The drain starts
+       when the last window is processed, not written.
+     - bench run framing
+   * - DR-2
+     - Enable is cleared at a window boundary and a table write lands 50
+       cycles later, while the window is still in the accumulator, which then
+       uses the new node.
+     - high
+     - Gains and tables are writable only with ENABLE and BUSY both 0, else
+       PSLVERR and no effect. Clearing ENABLE closes an open tile as
+       incomplete and drains it.
+     - bench run config
+   * - DR-3
+     - RVT clock cells on a 215 um trunk give about 435 ps of insertion at SS
+       with the late derate, against 350 ps.
+     - high
+     - LVT trunk on M7 with a double-width rule, stage budget of 100, 95, 45
+       and 90 ps, flip-flop centre near (80, 80).
+     - the project's clock script after the tree and on the final database
+       (not yet run)
+   * - DR-4
+     - A write completes with PSLVERR after a clk reset and still takes
+       effect, because the core sees the request once it leaves reset.
+     - medium
+     - The core half of the handshake is not reset by rst_n. In reset it
+       acknowledges with the error bit and performs nothing, and PSLVERR
+       follows that bit exactly.
+     - bench run clk_reset
+   * - DR-5
+     - ENABLE is 1, rst_n is held low for 100 cycles with no write, the CTRL
+       clock gate never opens, and ENABLE is still 1 after reset.
+     - medium
+     - Every clock gate's enable includes its domain's reset.
+     - bench run clk_reset
+   * - DR-6
+     - A clk reset cuts a tile packet after 60 beats, and a normalizer that was
+       not reset takes 188 beats before the next TLAST.
+     - medium
+     - rst_n is the ARESETn of both streams, stated in the integration notes.
+       The first beat after reset starts a window.
+     - bench run clk_reset; :doc:`integration`
+   * - DR-7
+     - One-frame tiles back to back: the frame-0 pass frees the bank read
+       ports only in blocks of eight cycles, a two-read buffer falls behind and
+       s_win_tready drops.
+     - medium
+     - An output FIFO of 16 beats, and an accumulator stall only where a write
+       of tile t+2 reaches an address that the drain of tile t has not read.
+     - bench runs single and single_bp (window interval at most 160)
+   * - DR-8
+     - Window k's best-displacement search runs about cycles 10 to 20 of slot
+       k+1, while window k+1 starts updating d = 0 to 4 at cycle 13.
+     - medium
+     - Each dy group is folded into a running minimum as soon as it is final,
+       at least 20 cycles before the next window updates it.
+     - bench run motion (best dy alternating between -2 and +2)
+   * - DR-9
+     - An ICGx1 moves 6.4 ps per fF, so gates with different loads differ by
+       26 ps or more, and ungated sinks arrive 36 to 88 ps early.
+     - medium
+     - Gates of strength x4 or more, one fixed buffer below each, a matching
+       stage for ungated groups and macro clock pins, skew balanced by script.
+     - the project's clock script over every sink at every corner (not yet
+       run)
+   * - DR-10
+     - Seven macros cannot all face the accumulator, and a macro column flush
+       with the east edge leaves 24 um for 155 tile-stream pins.
+     - medium
+     - Window stores facing across the read channel, banks across the entry
+       channel, the reference raw tile back to back with the banks, columns
+       14 um in from the east edge.
+     - flow/check_floorplan.py in CI; congestion map of each placement run
+   * - DR-11
+     - About 980 macro inputs need two to five hold buffers at FF and scan adds
+       about 2,200, so the block ends near 55,000 cells if SAD_LANES is set on
+       the synthesis count.
+     - low
+     - Budget 5,000 to 7,000 hold buffers, a 3 um strip at every pin edge, and
+       SAD_LANES chosen on the projected placed count.
+     - sizing record in ``runs/``; final placed count in the README
+   * - R-12
+     - Tile 7 has frames 0 to 5. A stray window with tag 9, frame 6 and the
+       last flag is dropped for its tag but, read literally, still closes its
+       tile, so tile 7 leaves with 6 frames. A frame 0 with a misplaced TLAST
+       is dropped, yet frame 0 "always" closes the open tile. When tile 7's
+       last window is dropped for its length, TUSER bit 21 could be 0 or 1.
+     - medium
+     - A last-frame window closes the open tile only when its tag matches. A
+       malformed frame 0 closes the open tile and opens none. Bit 21 is set
+       whenever the closing last-frame window was not accepted.
+     - bench run framing; model tests
+   * - R-13
+     - The plan keeps the core half of the APB handshake out of rst_n but names
+       no other reset for it. At power-up its acknowledge is unknown, so the
+       first access can complete at once with stale data.
+     - medium
+     - The core half is reset by presetn through its own two-flop
+       synchronizer in the clk domain.
+     - bench runs pclk_reset and clk_reset; four-state simulation (not yet
+       run)
+
+Checked and found sound by the review: the widths of S, N, SAD and the pair
+weight; the pair-to-entry and bank mapping and the eight-cycle reuse against a
+three-cycle loop; four window-store words a raw row for every dx; matcher
+completion for every SAD_LANES from 3 to 10; the window-store reads ending
+before the buffer is rewritten; the reference stores' parity across one-, two-
+and 16-frame tiles; the outline at 54%; the edge pin counts; the port budgets;
+the static drop; the idle and half-rate ratios; the SLVT share; scan with
+synchronous resets.

@@ -1,0 +1,606 @@
+Dianthus-MFNR specification
+===========================
+
+Dianthus-MFNR is the multi-frame raw binning accumulator of the camera ISP. It
+merges a night-mode burst of up to 16 RAW10 frames into a half-resolution raw
+grid. For every 32x32 output tile it receives one 40x40 raw window per frame,
+aligns each frame to frame 0 by block matching on 2x2 luma sums, weights each
+same-colour pair by a tile weight and a robustness factor, and accumulates
+weighted sums and weight totals. A finished tile leaves as 16x16 binned
+entries, each a 25-bit sum and a 14-bit weight total, for the ISP's normalizer
+to divide.
+
+The block is one flat level, ``dianthus``, on ASAP7 at 1.0 GHz at the SS
+corner. It holds about 50,000 placed cells and nine SRAM macros. The ports,
+registers and stream formats are given in :doc:`interface`; this document
+gives the function, the pipeline, the memories, the clocks and the floorplan.
+
+Function
+--------
+
+Windows and luma
+~~~~~~~~~~~~~~~~
+
+A window is 40 rows of 40 RAW10 samples, ``raw(y, x)``, sent in raster order,
+ten samples a beat. The luma sample ``Y(w, c)`` for ``w`` and ``c`` in 0 to 19
+is the sum of ``raw(2w, 2c)``, ``raw(2w, 2c+1)``, ``raw(2w+1, 2c)`` and
+``raw(2w+1, 2c+1)``, a 12-bit value. The reference luma of a tile is the centre
+16x16 of frame 0's luma, ``Yref(r, c) = Y0(r+2, c+2)`` for ``r`` and ``c`` in 0
+to 15.
+
+Block matching
+~~~~~~~~~~~~~~
+
+For a frame other than frame 0 and each displacement ``(dx, dy)`` with both in
+-2 to 2 luma samples,
+
+.. code-block:: text
+
+   SAD(dx, dy) = sum over r, c in 0..15 of |Yref(r, c) - Y(r + 2 + dy, c + 2 + dx)|
+
+which needs at most 20 bits. The displacement index is
+``d = 5 (dy + 2) + (dx + 2)``. The best displacement has the least SAD. When
+``d = 12`` (no motion) is among the least it wins, and otherwise the lowest
+index among the least wins. ``SADmin`` is the SAD of the best displacement.
+Frame 0 is not matched: its displacement is ``d = 12``.
+
+Alignment and pairs
+~~~~~~~~~~~~~~~~~~~
+
+The aligned tile ``A(y, x)`` of a frame, for ``y`` and ``x`` in 0 to 31, is
+``raw(4 + 2 dy + y, 4 + 2 dx + x)``. A displacement of one luma sample is two
+raw samples, so the Bayer phase is kept. Row ``y`` of the aligned tile holds 16
+same-colour pairs ``(x, x+2)`` for ``x = 8g + j`` and ``x = 8g + 4 + j``, with
+``g`` in 0 to 3 and ``j`` in 0 to 1. The pair sum is
+``p = A(y, x) + A(y, x + 2)``, 11 bits.
+
+The pair at ``x = 8g + j`` updates the binned entry ``(Y, X)`` with
+``Y = 2 (y div 4) + (y mod 2)`` and ``X = 4g + j``. The pair at
+``x = 8g + 4 + j`` updates ``X = 4g + 2 + j``. Rows ``y`` and ``y + 2`` update
+the same 16 entries, so each entry takes two pairs from every frame. The
+reference pair sum ``pref`` is frame 0's pair sum at the same place in frame
+0's aligned tile.
+
+Rounding and tables
+~~~~~~~~~~~~~~~~~~~
+
+Every division by a power of two rounds half up: ``rhu(a / 2^k)`` is
+``floor((a + 2^(k-1)) / 2^k)``, for negative ``a`` too.
+
+Each table has 17 nodes in Q1.8, each 0 to 256, and is evaluated at a 12-bit
+input ``x`` with segment ``i = x[11:8]`` and fraction ``f = x[7:0]``:
+
+.. code-block:: text
+
+   T(x) = node[i] + rhu((node[i+1] - node[i]) * f / 2^8)
+
+This is a table address from the high bits and a first-order term from the
+low bits, as described in section 4.1 of "Activation-function hardware on
+many-core processors" and section 1 of "Base-2 exponential function on FPGA".
+The result lies between ``node[i]`` and ``node[i+1]``, so it is 0 to 256.
+
+Weights and updates
+~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   Wt = Ttile(min(4095, rhu(SADmin * NOISE_GAIN / 2^12)))
+   R  = Trob(min(4095, rhu(|p - pref| * ROBUST_GAIN / 2^8)))
+   w  = rhu(Wt * R / 2^8)
+
+``Wt`` is the tile weight of a frame, ``R`` the robustness factor of a pair and
+``w`` the pair weight, each 0 to 256. Frame 0 uses ``Wt = R = 256`` and so
+``w = 256``. A frame whose ``Wt`` is 0 is rejected and makes no update.
+
+An update adds ``w * p`` to the entry's 25-bit sum ``S`` and ``w`` to its
+14-bit total ``N``. Frame 0's first pair in an entry (rows ``y`` with
+``y mod 4`` of 0 or 1) loads ``S = 256 p`` and ``N = 256`` in place of adding,
+so no clearing pass is needed. The largest sum is
+16 x 2 x 256 x 2046 = 16,760,832, below 2^24, and the largest total is 8,192,
+below 2^14, so neither can overflow.
+
+Tiles and framing
+~~~~~~~~~~~~~~~~~
+
+Windows arrive in order. Each carries a frame index, a last-frame flag and a
+16-bit tile tag in TUSER of its first beat. The tile sequencer keeps one open
+tile, with its tag and the index of its last accepted frame.
+
+Normal operation: frame 0 of a tile opens the tile, frames 1 to 15 follow in
+rising index order with the tile's tag, and the last of them carries the
+last-frame flag. The tile is then closed and drained, and its output carries
+the number of frames accumulated (frames accepted and not rejected, frame 0
+included).
+
+A window is judged when its TLAST arrives, by these rules in order:
+
+#. A window whose TLAST is not on beat 159 has a length error. It is consumed
+   up to its TLAST and dropped. Beats after beat 159 are not stored.
+#. A window with frame index 0 closes the open tile, if any, as incomplete. If
+   it has no length error it opens a new tile with its own tag, and otherwise
+   no tile is open after it.
+#. A window with a nonzero index and no open tile is dropped.
+#. A window with a nonzero index whose tag differs from the open tile's is
+   dropped. It never closes the open tile, even with the last-frame flag.
+#. A window with a nonzero index not above the last accepted one is dropped.
+#. Otherwise the window is accepted. It is rejected if its ``Wt`` is 0.
+#. A window with the last-frame flag and the open tile's tag (frame 0 included)
+   closes that tile after it is processed, whether it was accepted, rejected
+   or dropped. The tile's incomplete flag is set when that window was not
+   accepted.
+
+A dropped window is counted once, under the first of rules 1, 3, 4 and 5 that
+applies. A rejected window counts as accepted for rules 5 and 7, so it moves
+the last accepted index and, as a last frame, closes its tile complete.
+
+A tile closed by a later frame 0, by clearing CTRL.ENABLE, or by a dropped
+last-frame window, leaves with the incomplete flag (TUSER bit 21) set. A tile
+whose frame 0 is dropped produces no output. A malformed frame 0 still closes
+the tile before it. Each drop sets a sticky status bit for its cause, counts in
+DROP_COUNT and raises the interrupt if it is enabled.
+
+Clearing CTRL.ENABLE stops acceptance at the next window boundary. A window in
+progress is completed and judged. At that boundary an open tile is closed as
+incomplete and drained, and s_win_tready then stays low until ENABLE is set.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15
+
+   * - unit
+     - job
+     - planned cells
+   * - ingest
+     - accepts window beats, writes the window store, forms luma rows and
+       writes the luma store, checks framing, runs the tile sequencer
+     - 3,000
+   * - matcher
+     - SAD_LANES lanes of 16 absolute differences with an adder tree, the
+       reference row bank, 25 SAD accumulators, the best-displacement search
+     - 21,000 at 5 lanes
+   * - weight unit
+     - SAD normalizer and tile-weight lookup, four robustness lookups, four
+       pair-weight multipliers
+     - 4,000
+   * - accumulator
+     - window-store reader with column alignment, pair sums, reference reads,
+       four entry lanes with multiplier and read-modify-write
+     - 13,000
+   * - drain
+     - reads finished tiles from the banks and sends the tile stream through
+       its output FIFO
+     - 1,500
+   * - registers and APB bridge
+     - configuration, tables, status, interrupt, the handshake to the core
+     - 3,500
+   * - clock, reset and test
+     - clock-gate, synchronizer and reset wrappers, scan ports
+     - 500
+
+SAD_LANES is the sizing parameter, 3 to 10. It is set once, after the first
+synthesis and placement, to the value whose projected placed count after the
+clock tree and repair comes nearest 50,000. The choice and its figures are in
+the sizing record under ``runs/``.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+Time is counted in slots of 160 cycles, one window each. Window ``k`` is
+ingested in slot ``k``, matched during slot ``k`` and the first cycles of slot
+``k+1``, and accumulated in slot ``k+1``. Units hand windows on through
+descriptors and buffer flags rather than a fixed timetable, so a stalled
+stream only delays the schedule.
+
+Luma row ``w`` is complete when raw row ``2w+1`` has arrived, about cycle
+``8w + 9`` of the slot. The work of window row ``w`` is every reference row
+``r = w - 2 - dy`` with ``0 <= r <= 15``, crossed with the five values of
+``dx``. Items are taken in order of rising ``r``, then rising ``dx``, and every
+lane takes the next item in each sub-cycle, so at five lanes each lane keeps
+one ``dx`` and all lanes share one reference row. The table gives, for each
+lane count, the sub-cycles of the busiest rows, the largest backlog against
+the 8-cycle row interval, and the cycle of slot ``k+1`` at which the last item
+of window ``k`` is issued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SAD_LANES
+     - sub-cycles, rows 0 to 4
+     - largest backlog
+     - last item issued
+   * - 3
+     - 2, 4, 5, 7, 9
+     - 12 cycles
+     - 7
+   * - 4
+     - 2, 3, 4, 5, 7
+     - 0
+     - 3
+   * - 5
+     - 1, 2, 3, 4, 5
+     - 0
+     - 2
+   * - 6
+     - 1, 2, 3, 4, 5
+     - 0
+     - 2
+   * - 7
+     - 1, 2, 3, 3, 4
+     - 0
+     - 2
+   * - 8
+     - 1, 2, 2, 3, 4
+     - 0
+     - 2
+   * - 9
+     - 1, 2, 2, 3, 3
+     - 0
+     - 2
+   * - 10
+     - 1, 1, 2, 2, 3
+     - 0
+     - 2
+
+At three lanes the backlog built in rows 4 to 15 is cleared by rows 16 to 19,
+which carry fewer items. There is one set of 25 SAD accumulators. Group
+``dy`` is final after window row ``17 + dy`` and is first updated by the next
+window at row ``2 + dy``, 40 cycles later at full rate. Each group is
+therefore folded into a running minimum as soon as it is final, and ``SAD(0,0)``
+is kept for the tie rule. The best displacement is known about cycle 12 of
+slot ``k+1`` and ``Wt`` about eight cycles later.
+
+The accumulator works on window ``k`` in slot ``k+1``. It reads one 128-bit
+word of window store ``k mod 2`` a cycle, four words a raw row and 128 words a
+window, and the column alignment emits one group of eight aligned samples
+(four pairs) a cycle. Entry lane ``b`` owns bank ``b`` and the entries with
+``X mod 4 = b``, at address ``{tile parity, Y, g}``. Its read-modify-write
+loop is the bank read, one register, the 25-bit and 14-bit adds and the write,
+three cycles from address to write-back. Row ``y + 2`` reads an entry eight
+cycles after row ``y`` first wrote it, so no forwarding is needed. The window
+store reads end by about cycle 150, before ingest of window ``k+2`` writes the
+same buffer.
+
+Frame 0 fills the reference stores on its own pass. The matcher copies luma
+rows 2 to 17 (columns 2 to 17) into the reference luma, and the accumulator
+writes the aligned tile's samples into the reference raw tile. Neither store is
+read by frame 0, and both are split by tile parity, so a new tile's reference
+never overwrites one still in use.
+
+The drain starts when the last window of a tile has been processed, whether it
+was accepted, rejected or dropped. It reads the four entries at one address
+from the four banks, on cycles when the accumulator does not use the read
+ports, into an output FIFO of 16 beats, and sends two beats for each read.
+Each bank holds two tiles. The accumulator stalls only when a write of tile
+``t+2`` would reach an address that the drain of tile ``t`` has not yet read,
+and ingest then holds s_win_tready low when its buffers fill.
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+The units pass windows by two descriptor queues and two buffer flags, all in
+the clk domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - link
+     - from, to
+     - content
+   * - start queue, 2 deep
+     - ingest, matcher
+     - pushed on the first beat of every window: mode (skip, copy for a
+       frame 0, match), window parity, reference parity
+   * - luma rows
+     - ingest, matcher
+     - for each window parity, the number of luma rows written and whether
+       the window has ended
+   * - matcher result
+     - matcher, weight unit, accumulator
+     - for each window in match mode: ``d`` and ``SADmin``, then ``Wt``
+   * - end queue, 4 deep
+     - ingest, accumulator
+     - pushed at the end of every window and for a close without a window:
+       kind (drop, frame 0, match, close only), window parity, tile parity,
+       tag, close before, close after, incomplete, has matcher result
+   * - buffer flags
+     - matcher, accumulator to ingest
+     - luma region and window buffer of each parity released
+   * - robustness port
+     - accumulator, weight unit
+     - four ``|p - pref|`` a cycle in, four pair weights ``w`` out after a
+       fixed latency
+   * - drain queue, 2 deep
+     - accumulator, drain
+     - a closed tile: parity, tag, frames accumulated, incomplete
+
+Ingest accepts the first beat of a window only when CTRL.ENABLE is 1, the
+window buffer and luma region of the window's parity are released, and both
+queues have room. The matcher releases a luma region when it has finished a
+window, and the accumulator releases a window buffer when it has read it or
+has no use for it.
+
+Memories
+--------
+
+Every macro sits behind a wrapper, and the project supplies a behavioural model
+of each master for simulation. The kit's views are typical only, so their
+timing is derated by 10%, and every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 34 20
+
+   * - instance
+     - master
+     - role and address
+     - accesses a slot
+   * - u_window_store0, u_window_store1
+     - fakeram_256x128
+     - window beats of one parity, address ``{raw row, beat of row}``
+     - 160 writes, 128 reads
+   * - u_luma_store
+     - fakeram7_64x256
+     - luma rows, address ``{window parity, w}``
+     - 20 writes, 20 reads
+   * - u_ref_luma
+     - fakeram7_64x256
+     - frame 0 luma rows 2 to 17, 192 bits, address ``{tile parity, 0, r}``
+     - 16 reads, or 16 writes on frame 0
+   * - u_ref_raw
+     - fakeram_256x128
+     - frame 0 aligned tile, 80 bits, address ``{tile parity, y, g}``
+     - 128 reads, or 128 writes on frame 0
+   * - u_acc_bank0 to u_acc_bank3
+     - fakeregfile_128x64
+     - entries with ``X mod 4`` equal to the bank, address
+       ``{tile parity, Y, g}``, ``N`` in bits 38 to 25 and ``S`` below
+     - 128 or 64 reads, 128 writes
+
+The single-port stores read and write on one address a cycle, with read data
+in the next cycle. The luma store is shared: ingest's write wins, and the
+matcher's read waits a cycle. The banks are 1R1W, with both clocks on clk. The
+macro area is 3 x 1,404.5 + 2 x 1,556.1 + 4 x 280.9 = 8,449 um2.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, func
+     - period, shift
+     - domain
+   * - clk
+     - 1.0 ns
+     - 10 ns
+     - everything but the APB bridge
+   * - pclk
+     - 5.0 ns
+     - 10 ns
+     - the APB bridge and its half of the handshake
+
+The two clocks are asynchronous. In the shift mode scan_en and test_mode are 1
+and both clocks run at 100 MHz. Every flip-flop has a synchronous reset or
+none, since no ASAP7 scan flop has an asynchronous reset.
+
+Each reset passes a synchronizer of two flip-flops in the domain it resets,
+bypassed by test_mode so that the reset pin is controllable in test. rst_n
+gives the core reset in the clk domain. presetn gives the bridge reset in the
+pclk domain, and through a second synchronizer in the clk domain the reset of
+the core half of the handshake, which rst_n does not reset. Every clock gate's
+enable includes its domain's reset, so gated registers see the reset.
+
+The bridge crosses each APB access with a four-phase request and acknowledge
+through two-flop synchronizers, and holds the address and data stable for the
+whole handshake. The core half answers within three cycles of seeing the
+request. While the core is in reset it acknowledges with the error bit set
+and performs nothing. The bridge returns PSLVERR exactly when that bit is set.
+The interrupt crosses to pclk through a two-flop synchronizer.
+
+A reset of clk alone clears the pipeline, the open tile, the output FIFO and
+the registers. A reset of pclk alone resets the bridge and the core half of the
+handshake. An access that the core has already performed stays performed.
+:doc:`interface` gives the outcome for each port and register.
+
+Power intent
+------------
+
+Clocks are gated through one wrapper around an ASAP7 ICGx4 cell, with the
+test enable on scan_en and the domain's reset in the enable. There is a gate
+for each SAD lane, each pipeline stage, each half of the ingest's luma row
+buffer, each accumulator entry lane and each register group written over APB.
+At least 90% of flip-flops are behind a gate. Operand registers of a lane or a
+multiplier load only when their result is used, so an unused item slot, an
+idle lane or a rejected frame leaves the adders and multipliers still. At idle
+only the control counters, the synchronizers and the clock tree above the
+gates toggle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bench run
+     - limit
+   * - full load
+     - workload: 16-frame tiles back to back
+     - reference
+   * - idle
+     - idle: clocks running, no windows, 2,000 cycles
+     - standard-cell power at most 15% of full load
+   * - half rate
+     - half_rate: one window every 320 cycles
+     - at most 60% of full load
+
+Standard-cell power is total power less the macros'. All three come from the
+final netlist with extracted parasitics by the sign-off power engine.
+
+Floorplan
+---------
+
+The outline is near-square. The core is sized so that the synthesized cells
+with scan flops and the macros fill 54% of it:
+
+.. code-block:: text
+
+   core side = sqrt((cell area + 8,449 um2) / 0.54)
+
+With about 8,000 um2 of cells this is 175 um. The sizing record in ``runs/``
+gives the measured cell area and the side used.
+
+.. code-block:: text
+
+    175 +--------------------------------------------------------------+
+        | LUMA>|luma |<RLUMA            |WS0>|read  |<WS1|             |
+        |      |chan.|                  |    |chan. |    |   east      |
+    128 |                                |    |      |    |   strip     |
+        | ingest     matcher lanes       |    |      |    |   (drain)   |
+     91 |                      +------+  +----+      +----+             |
+        |                      |<RRAW |  |ACC2>|entry|<ACC0|  m_tile_*  |
+        |       accumulator    |      |  |ACC3>|chan.|<ACC1|  pins      |
+        |       body           |      |  |     |     |     |            |
+     24 |                      +------+  +-----+     +-----+            |
+        |            registers, APB bridge                              |
+      0 +--------------------------------------------------------------+
+        clk                 south: apb_*, pclk, presetn, scan
+
+Every macro has all its pins on one vertical edge on M4 and blocks M1 to M4,
+so with R0 (pins west) or MY (pins east) it faces a neighbour only across a
+vertical channel. The positions below are for a 175 um core and are scaled
+with it; the floorplan script finds each macro by its instance name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - lower-left corner (um)
+     - orientation
+     - pins face
+   * - u_luma_store
+     - 5, 128
+     - MY
+     - the luma channel and the lane operand registers
+   * - u_ref_luma
+     - 50, 128
+     - R0
+     - the luma channel
+   * - u_window_store0
+     - 113, 91
+     - MY
+     - the read channel
+   * - u_window_store1
+     - 144, 91
+     - R0
+     - the read channel
+   * - u_acc_bank2, u_acc_bank3
+     - 113, 57.2 and 113, 23.4
+     - MY
+     - the entry channel
+   * - u_acc_bank0, u_acc_bank1
+     - 152.36, 57.2 and 152.36, 23.4
+     - R0
+     - the entry channel
+   * - u_ref_raw
+     - 92, 16
+     - R0
+     - the accumulator body
+
+The two window stores face each other across the read channel, where the
+column alignment sits. The four banks face each other across the entry
+channel, which holds the read-modify-write registers so that the loop stays
+short. The reference raw tile stands back to back with the bank column, and
+the 4 um gap between their backs is a placement blockage. The bank and window
+columns stand 14 um in from the east edge, so that the drain and the
+tile-stream pins keep a strip with tapped rows. Every macro lies flush with
+the core edge or at least 14 um from it, and every pin edge keeps a free strip
+of about 3 um for the hold buffers that its inputs need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - s_win_* (window stream), rst_n, clk at the south-west corner
+   * - east
+     - m_tile_* (tile stream)
+   * - south
+     - apb_*, pclk, presetn, scan_en, test_mode, scan_in[8:0], scan_out[8:0]
+
+The west edge carries 155 window-stream pins and the east edge 155 tile-stream
+pins, 1.1 um apart at most along 175 um on M4 and M6.
+
+Signals route on M1 to M7 and may cross macros above M4. The power grid has
+M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that form the block's
+supply pins. The static drop is held to 2% of the supply on each rail,
+counting 1.5 mW for each 256x128 or 64x256 macro and 1.0 mW for each 128x64.
+
+Clock tree
+----------
+
+The clock root lies off the south-west corner, and most flip-flops sit with
+the matcher and accumulator, centred near (80, 80). A trunk of LVT buffers on
+M7, with double width and double spacing, runs from the clk pin to that
+centre, where a balanced tree feeds the clock gates. Each gate drives one
+fixed buffer, so that its delay does not depend on its group. Ungated groups
+and macro clock pins get a matching stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - budget at SS
+   * - trunk, pin to centre
+     - 100 ps
+   * - balanced tree to the gate taps
+     - 95 ps
+   * - gate and its fixed buffer
+     - 45 ps
+   * - local tree below the gate
+     - 90 ps
+   * - total, against 350 ps
+     - 330 ps
+
+Skew is held to 80 ps over every sink, macros included, at every corner.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside delay
+     - left inside, before uncertainty
+   * - window stream inputs and s_win_tready
+     - 400 ps of clk
+     - 600 ps
+   * - tile stream outputs and m_tile_tready
+     - 500 ps of clk
+     - 500 ps
+   * - APB inputs and outputs
+     - 2.25 ns of pclk
+     - 2.75 ns
+   * - synchronizer inputs
+     - bounded by one clk period
+     - no hold check
+
+Port delays count from the mean clock arrival at the registers. Drivers are
+BUFx2_ASAP7_75t_R, with loads of 4 fF on the window stream and 10 fF on the
+tile stream and APB. Setup is checked at SS with 30 ps of uncertainty, hold at
+FF with 10 ps, and 5% OCV on cells and nets. The placed design must have setup
+slack within 50 ps of the period before the clock tree. Hold buffers, about
+5,000 to 7,000 cells mostly at macro inputs and on scan paths, are counted in
+the placed size.
+
+Test
+----
+
+The design is full scan: eight chains of clk flip-flops and one of pclk
+flip-flops, balanced within each domain, stitched by placement, with no chain
+ending on a synchronizer's first stage. The scan ports stand in the RTL with
+their outputs tied low until the flow stitches them.
