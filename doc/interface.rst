@@ -210,7 +210,7 @@ Registers
 
 The registers lie in the clk domain and are reached over APB. Every access
 takes the four-phase handshake to the core and back, so it completes in about
-four pclk cycles.
+five pclk cycles from its access phase.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,8 @@ An access completes with PSLVERR, PRDATA of zero and no effect when:
 * it writes with apb_pstrb other than 4'b1111;
 * it writes a config register (the gains and both tables) while CTRL.ENABLE
   is 1 or STATUS.BUSY is 1;
-* it writes a table node above 256.
+* it writes a table node with a value above 256, the whole 32-bit word being
+  the value.
 
 Every other access completes with PSLVERR low. A read never changes a
 register.
@@ -322,7 +323,7 @@ Where requests meet
    * - accumulator write of tile t+2 against the drain of tile t
      - the accumulator waits until the drain has read that address
    * - the last beat of a tile and TILE_COUNT
-     - TILE_COUNT counts the tile in the cycle after its last beat is taken
+     - TILE_COUNT counts the tile two cycles after its last beat is taken
 
 Resets
 ------

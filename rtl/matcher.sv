@@ -1,0 +1,690 @@
+// Block matcher
+
+module matcher #(
+  parameter int SAD_LANES = 5
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_en,
+
+  input  logic         start_valid,
+  input  logic [1:0]   start_mode,
+  input  logic         start_wpar,
+  input  logic         start_rpar,
+  output logic         start_ready,
+
+  input  logic [4:0]   luma_rows [2],
+  input  logic [1:0]   luma_done,
+  output logic         luma_release,
+  output logic         luma_release_par,
+
+  output logic         luma_rd,
+  output logic [5:0]   luma_raddr,
+  input  logic         luma_grant,
+  input  logic [239:0] luma_rdata,
+
+  output logic         rl_ce,
+  output logic         rl_we,
+  output logic [5:0]   rl_addr,
+  output logic [191:0] rl_wdata,
+  input  logic [191:0] rl_rdata,
+
+  output logic         match_valid,
+  output logic [4:0]   match_d,
+  output logic [19:0]  match_sad,
+  output logic         busy
+);
+
+  // Item positions 0 to 24 of a window row run over dy from +2 down to -2
+  // and dx from -2 to +2, so position p has d = 5 (4 - p / 5) + p % 5.
+  // Chunk m of a row covers positions m * SAD_LANES and up, so every SAD
+  // register is fed by one lane only.
+  localparam int  LANES       = SAD_LANES;
+  localparam int  CHUNKS      = (24 / LANES) + 1;
+  localparam int  COVER_CHUNK = 4 / LANES;
+  localparam bit  FIXED_DX    = LANES % 5 == 0;
+
+  localparam logic [1:0] MODE_COPY  = 2'd1;
+  localparam logic [1:0] MODE_MATCH = 2'd2;
+
+  typedef enum logic [1:0] {
+    IDLE   = 2'd0,
+    COPY   = 2'd1,
+    MATCH  = 2'd2,
+    FINISH = 2'd3
+  } state_t;
+
+  // Number of broadcast reference rows a chunk can need
+  function automatic int ref_rows_needed();
+    int most;
+    most = 1;
+    for (int m = 0; m < CHUNKS; m++) begin
+      for (int i = 0; i < LANES; i++) begin
+        if ((m * LANES + i) / 5 - (m * LANES) / 5 + 1 > most) begin
+          most = (m * LANES + i) / 5 - (m * LANES) / 5 + 1;
+        end
+      end
+    end
+    return most;
+  endfunction
+
+  localparam int REF_ROWS = ref_rows_needed();
+
+  // Row geometry
+  function automatic logic [4:0] first_position(input logic [4:0] row);
+    if (row < 5'd4) begin
+      return 5'(5 * (4 - int'(row)));
+    end
+    return 5'd0;
+  endfunction
+
+  function automatic logic [4:0] last_position(input logic [4:0] row);
+    if (row > 5'd15) begin
+      return 5'(5 * (20 - int'(row)) - 1);
+    end
+    return 5'd24;
+  endfunction
+
+  function automatic logic [3:0] chunk_of(input logic [4:0] position);
+    return 4'(int'(position) / LANES);
+  endfunction
+
+  // Start queue
+  logic [1:0] queue_mode [2];
+  logic       queue_wpar [2];
+  logic       queue_rpar [2];
+  logic [1:0] queue_count;
+  logic       queue_head;
+  logic       queue_tail;
+  logic       push;
+  logic       pop;
+
+  // Window
+  state_t     state;
+  logic       window_wpar;
+  logic       window_rpar;
+  logic [4:0] rows_written;
+  logic       window_ended;
+
+  // Issue
+  logic [4:0] row;
+  logic [3:0] chunk;
+  logic       row_started;
+  logic       row_data_ready;
+  logic       ref_ready;
+  logic       issue;
+  logic       first_issue;
+  logic       last_chunk;
+  logic [4:0] row_after;
+  logic       started_after;
+  logic       window_cut;
+  logic       cut_end;
+  logic       window_end;
+
+  // Luma fetch
+  logic [4:0]   fetch_row;
+  logic         read_done;
+  logic [4:0]   fetch_after;
+  logic         luma_request;
+  logic         luma_arrive;
+  logic         next_valid;
+  logic         consume_direct;
+  logic         next_load;
+  logic         current_load;
+  logic [239:0] luma_next;
+  logic [239:0] luma_current;
+  logic         next_clk;
+  logic         current_clk;
+
+  // Reference fetch
+  logic [4:0]   ref_request;
+  logic [2:0]   ref_slot;
+  logic [4:0]   ref_count;
+  logic [4:0]   ref_needed;
+  logic         ref_read;
+  logic         ref_pending;
+  logic [2:0]   ref_pending_slot;
+  logic         ref_arrive;
+  logic [2:0]   ref_arrive_slot;
+
+  // Copy
+  logic         copy_arrive;
+  logic [3:0]   copy_row;
+  logic         copy_finished;
+
+  // Chunk items
+  logic [5:0]   position [LANES];
+  logic [LANES-1:0] item_valid;
+  logic [2:0]   ref_offset [LANES];
+  logic [REF_ROWS-1:0] ref_used;
+  logic [2:0]   first_slot;
+  logic [191:0] ref_row [REF_ROWS];
+
+  // Chunk control: broadcast, operand, difference, partial and sum stages
+  logic             broadcast_clk;
+  logic [LANES-1:0] broadcast_valid;
+  logic [3:0]       broadcast_chunk;
+  logic [2:0]       broadcast_load_group;
+  logic [2:0]       broadcast_fold_group;
+  logic             stage_active [5];
+  logic [3:0]       stage_chunk [5];
+  logic             stage_load [5];
+  logic [2:0]       stage_load_group [5];
+  logic             stage_fold [5];
+  logic [2:0]       stage_fold_group [5];
+  logic             stage_finish [5];
+  logic [4:1]       stage_clk;
+
+  // Lanes
+  logic [191:0]     lane_luma [LANES];
+  logic [191:0]     lane_ref [LANES];
+  logic [LANES-1:0] lane_sum_valid;
+  logic [15:0]      lane_sum [LANES];
+
+  // SAD accumulators
+  logic [19:0] sad [25];
+  logic [24:0] sad_update;
+  logic [24:0] sad_load;
+  logic [24:0] sad_clk;
+
+  // Fold requests
+  logic       fold_request;
+  logic [2:0] fold_request_group;
+  logic       finish_request;
+  logic       search_busy;
+
+  // Start queue
+  assign start_ready = queue_count != 2'd2;
+  assign push        = start_valid && start_ready;
+  assign pop         = state == IDLE && queue_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+      queue_head  <= 1'b0;
+      queue_tail  <= 1'b0;
+      for (int e = 0; e < 2; e++) begin
+        queue_mode[e] <= '0;
+        queue_wpar[e] <= 1'b0;
+        queue_rpar[e] <= 1'b0;
+      end
+    end else begin
+      if (push) begin
+        queue_mode[queue_tail] <= start_mode;
+        queue_wpar[queue_tail] <= start_wpar;
+        queue_rpar[queue_tail] <= start_rpar;
+        queue_tail             <= ~queue_tail;
+      end
+
+      if (pop) begin
+        queue_head <= ~queue_head;
+      end
+
+      queue_count <= queue_count + 2'(push) - 2'(pop);
+    end
+  end
+
+  // Window progress of this parity
+  assign rows_written = luma_rows[window_wpar];
+  assign window_ended = luma_done[window_wpar];
+
+  // Window sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state            <= IDLE;
+      window_wpar      <= 1'b0;
+      window_rpar      <= 1'b0;
+      luma_release     <= 1'b0;
+      luma_release_par <= 1'b0;
+    end else begin
+      luma_release <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (pop) begin
+            window_wpar <= queue_wpar[queue_head];
+            window_rpar <= queue_rpar[queue_head];
+            if (queue_mode[queue_head] == MODE_COPY) begin
+              state <= COPY;
+            end else if (queue_mode[queue_head] == MODE_MATCH) begin
+              state <= MATCH;
+            end else begin
+              state <= FINISH;
+            end
+          end
+        end
+
+        COPY: begin
+          if (copy_finished) begin
+            state <= FINISH;
+          end
+        end
+
+        MATCH: begin
+          if (window_end) begin
+            state <= FINISH;
+          end
+        end
+
+        FINISH: begin
+          if (window_ended) begin
+            luma_release     <= 1'b1;
+            luma_release_par <= window_wpar;
+            state            <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Issue conditions
+  assign ref_needed     = row > 5'd15 ? 5'd16 : row + 5'd1;
+  assign ref_ready      = ref_count >= ref_needed;
+  assign row_data_ready = next_valid || luma_arrive;
+  assign issue          = state == MATCH && (row_started || row_data_ready && ref_ready);
+  assign first_issue    = issue && !row_started;
+  assign last_chunk     = chunk == chunk_of(last_position(row));
+
+  // A window cut short ends once no reference read is in flight
+  assign window_cut = state == MATCH && !row_started && window_ended && rows_written <= row;
+  assign cut_end    = window_cut && !ref_pending && !ref_arrive;
+  assign window_end = issue && last_chunk && row == 5'd19 || cut_end;
+
+  assign row_after     = issue && last_chunk ? row + 5'd1 : row;
+  assign started_after = issue ? !last_chunk : row_started;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row         <= '0;
+      chunk       <= '0;
+      row_started <= 1'b0;
+    end else if (pop) begin
+      row         <= '0;
+      chunk       <= chunk_of(first_position(5'd0));
+      row_started <= 1'b0;
+    end else if (issue) begin
+      if (last_chunk) begin
+        row         <= row + 5'd1;
+        chunk       <= chunk_of(first_position(row + 5'd1));
+        row_started <= 1'b0;
+      end else begin
+        chunk       <= chunk + 4'd1;
+        row_started <= 1'b1;
+      end
+    end
+  end
+
+  // Luma fetch, one row ahead of the issue
+  assign read_done   = luma_rd && luma_grant;
+  assign fetch_after = fetch_row + 5'(read_done);
+
+  always_comb begin
+    luma_request = 1'b0;
+    if (state == MATCH) begin
+      luma_request = fetch_after < rows_written
+                  && fetch_after < 5'd20
+                  && (fetch_after == row_after || fetch_after == row_after + 5'd1 && started_after);
+    end
+    if (state == COPY) begin
+      luma_request = fetch_after < rows_written && fetch_after < 5'd18;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_row   <= '0;
+      luma_rd     <= 1'b0;
+      luma_raddr  <= '0;
+      luma_arrive <= 1'b0;
+    end else begin
+      luma_arrive <= read_done;
+      luma_rd     <= luma_request;
+
+      if (luma_request) begin
+        luma_raddr <= {window_wpar, fetch_after};
+      end
+
+      if (pop) begin
+        fetch_row <= queue_mode[queue_head] == MODE_COPY ? 5'd2 : 5'd0;
+      end else begin
+        fetch_row <= fetch_after;
+      end
+    end
+  end
+
+  // Row buffers
+  assign consume_direct = first_issue && !next_valid;
+  assign next_load      = state == MATCH && luma_arrive && !consume_direct;
+  assign copy_arrive    = state == COPY && luma_arrive;
+  assign current_load   = first_issue || copy_arrive;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_valid <= 1'b0;
+    end else if (pop) begin
+      next_valid <= 1'b0;
+    end else if (next_load) begin
+      next_valid <= 1'b1;
+    end else if (first_issue) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_next_gate (
+    .clk     (clk),
+    .enable  (next_load),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    luma_next <= luma_rdata;
+  end
+
+  clock_gate u_current_gate (
+    .clk     (clk),
+    .enable  (current_load),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    luma_current <= next_valid ? luma_next : luma_rdata;
+  end
+
+  // Reference fetch; row j replaces row j-5 once the chunks reading it have issued
+  always_comb begin
+    ref_read = 1'b0;
+    if (state == MATCH && !window_cut && ref_request < 5'd16) begin
+      if (ref_request < 5'd5) begin
+        ref_read = 1'b1;
+      end else if (row == ref_request - 5'd1) begin
+        ref_read = chunk > 4'(COVER_CHUNK) || issue && chunk == 4'(COVER_CHUNK);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ref_request      <= '0;
+      ref_slot         <= '0;
+      ref_count        <= '0;
+      ref_pending      <= 1'b0;
+      ref_pending_slot <= '0;
+      ref_arrive       <= 1'b0;
+      ref_arrive_slot  <= '0;
+    end else begin
+      ref_pending      <= ref_read;
+      ref_pending_slot <= ref_slot;
+      ref_arrive       <= ref_pending;
+      ref_arrive_slot  <= ref_pending_slot;
+
+      if (pop) begin
+        ref_request <= '0;
+        ref_slot    <= '0;
+        ref_count   <= '0;
+      end else begin
+        if (ref_read) begin
+          ref_request <= ref_request + 5'd1;
+          ref_slot    <= ref_slot == 3'd4 ? 3'd0 : ref_slot + 3'd1;
+        end
+
+        if (ref_arrive) begin
+          ref_count <= ref_count + 5'd1;
+        end
+      end
+    end
+  end
+
+  // Reference luma port: copy writes and reference reads
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rl_ce    <= 1'b0;
+      rl_we    <= 1'b0;
+      rl_addr  <= '0;
+      copy_row <= '0;
+    end else begin
+      rl_ce <= ref_read || copy_arrive;
+      rl_we <= copy_arrive;
+
+      if (ref_read) begin
+        rl_addr <= {window_rpar, 1'b0, ref_request[3:0]};
+      end
+
+      if (copy_arrive) begin
+        rl_addr  <= {window_rpar, 1'b0, copy_row};
+        copy_row <= copy_row + 4'd1;
+      end
+
+      if (pop) begin
+        copy_row <= '0;
+      end
+    end
+  end
+
+  assign rl_wdata = luma_current[24 +: 192];
+
+  assign copy_finished = state == COPY && !luma_rd && !luma_arrive
+                      && (fetch_row == 5'd18 || window_ended && rows_written <= fetch_row);
+
+  // Chunk items
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      position[i]   = 6'(int'(chunk) * LANES + i);
+      item_valid[i] = issue
+                   && position[i] >= 6'(first_position(row))
+                   && position[i] <= 6'(last_position(row));
+      ref_offset[i] = 3'(int'(position[i]) / 5 - int'(chunk) * LANES / 5);
+    end
+
+    ref_used = '0;
+    for (int i = 0; i < LANES; i++) begin
+      for (int k = 0; k < REF_ROWS; k++) begin
+        if (item_valid[i] && ref_offset[i] == 3'(k)) begin
+          ref_used[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Reference row r of the window sits in slot r mod 5; chunk m starts at
+  // row - 4 + m * SAD_LANES / 5
+  assign first_slot = 3'((int'(row) + 1 + int'(chunk) * LANES / 5) % 5);
+
+  ref_row_bank #(
+    .ROWS (REF_ROWS)
+  ) u_ref_row_bank (
+    .clk        (clk),
+    .rst        (rst),
+    .test_en    (test_en),
+    .write      (ref_arrive),
+    .write_slot (ref_arrive_slot),
+    .write_data (rl_rdata),
+    .read_slot  (first_slot),
+    .read       (ref_used),
+    .row        (ref_row)
+  );
+
+  // Broadcast stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_active[0] <= 1'b0;
+      broadcast_valid <= '0;
+      stage_load[0]   <= 1'b0;
+      stage_fold[0]   <= 1'b0;
+      stage_finish[0] <= 1'b0;
+    end else begin
+      stage_active[0] <= issue || cut_end;
+      broadcast_valid <= item_valid;
+      stage_load[0]   <= issue && row <= 5'd4;
+      stage_fold[0]   <= issue && last_chunk && row >= 5'd15;
+      stage_finish[0] <= window_end;
+    end
+  end
+
+  clock_gate u_broadcast_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    broadcast_chunk      <= chunk;
+    broadcast_load_group <= row[2:0];
+    broadcast_fold_group <= 3'(row - 5'd15);
+  end
+
+  // Lane operands
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    if (FIXED_DX) begin : g_fixed
+      assign lane_luma[i] = luma_current[12 * (i % 5) +: 192];
+      assign lane_ref[i]  = ref_row[i / 5];
+    end else begin : g_select
+      logic [4:0] broadcast_dx;
+      logic [2:0] broadcast_offset;
+
+      always_ff @(posedge broadcast_clk) begin
+        broadcast_dx     <= 5'b1 << (int'(position[i]) % 5);
+        broadcast_offset <= ref_offset[i];
+      end
+
+      always_comb begin
+        lane_luma[i] = '0;
+        for (int x = 0; x < 5; x++) begin
+          lane_luma[i] = lane_luma[i] | (luma_current[12 * x +: 192] & {192{broadcast_dx[x]}});
+        end
+
+        lane_ref[i] = '0;
+        for (int k = 0; k < REF_ROWS; k++) begin
+          lane_ref[i] = lane_ref[i] | (ref_row[k] & {192{broadcast_offset == 3'(k)}});
+        end
+      end
+    end
+
+    sad_lane u_lane (
+      .clk          (clk),
+      .rst          (rst),
+      .test_en      (test_en),
+      .item_valid   (broadcast_valid[i]),
+      .luma_operand (lane_luma[i]),
+      .ref_operand  (lane_ref[i]),
+      .sum_valid    (lane_sum_valid[i]),
+      .sum          (lane_sum[i])
+    );
+  end
+
+  assign stage_chunk[0]      = broadcast_chunk;
+  assign stage_load_group[0] = broadcast_load_group;
+  assign stage_fold_group[0] = broadcast_fold_group;
+
+  // Chunk control alongside the lanes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 1; s < 5; s++) begin
+        stage_active[s] <= 1'b0;
+        stage_load[s]   <= 1'b0;
+        stage_fold[s]   <= 1'b0;
+        stage_finish[s] <= 1'b0;
+      end
+    end else begin
+      for (int s = 1; s < 5; s++) begin
+        stage_active[s] <= stage_active[s-1];
+        stage_load[s]   <= stage_load[s-1];
+        stage_fold[s]   <= stage_fold[s-1];
+        stage_finish[s] <= stage_finish[s-1];
+      end
+    end
+  end
+
+  for (genvar s = 1; s < 5; s++) begin : g_stage
+    clock_gate u_stage_gate (
+      .clk     (clk),
+      .enable  (stage_active[s-1]),
+      .rst     (rst),
+      .test_en (test_en),
+      .gclk    (stage_clk[s])
+    );
+
+    logic [3:0] chunk_value;
+    logic [2:0] load_group_value;
+    logic [2:0] fold_group_value;
+
+    always_ff @(posedge stage_clk[s]) begin
+      chunk_value      <= stage_chunk[s-1];
+      load_group_value <= stage_load_group[s-1];
+      fold_group_value <= stage_fold_group[s-1];
+    end
+
+    assign stage_chunk[s]      = chunk_value;
+    assign stage_load_group[s] = load_group_value;
+    assign stage_fold_group[s] = fold_group_value;
+  end
+
+  // SAD accumulators; the first update of a window (r = 0) loads
+  for (genvar d = 0; d < 25; d++) begin : g_sad
+    localparam int POSITION = 5 * (4 - d / 5) + d % 5;
+    localparam int LANE     = POSITION % LANES;
+    localparam int CHUNK    = POSITION / LANES;
+
+    assign sad_update[d] = lane_sum_valid[LANE] && stage_chunk[4] == 4'(CHUNK);
+    assign sad_load[d]   = stage_load[4] && stage_load_group[4] == 3'(d / 5);
+
+    clock_gate u_sad_gate (
+      .clk     (clk),
+      .enable  (sad_update[d]),
+      .rst     (rst),
+      .test_en (test_en),
+      .gclk    (sad_clk[d])
+    );
+
+    logic [19:0] value;
+
+    always_ff @(posedge sad_clk[d]) begin
+      value <= (sad_load[d] ? 20'd0 : value) + 20'(lane_sum[LANE]);
+    end
+
+    assign sad[d] = value;
+  end
+
+  // Fold a dy group once its last row has been added
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fold_request       <= 1'b0;
+      fold_request_group <= '0;
+      finish_request     <= 1'b0;
+    end else begin
+      fold_request   <= stage_fold[4];
+      finish_request <= stage_finish[4];
+      if (stage_fold[4]) begin
+        fold_request_group <= stage_fold_group[4];
+      end
+    end
+  end
+
+  sad_search u_search (
+    .clk         (clk),
+    .rst         (rst),
+    .test_en     (test_en),
+    .fold        (fold_request),
+    .fold_group  (fold_request_group),
+    .finish      (finish_request),
+    .sad         (sad),
+    .match_valid (match_valid),
+    .match_d     (match_d),
+    .match_sad   (match_sad),
+    .busy        (search_busy)
+  );
+
+  assign busy = queue_count != 2'd0 || state != IDLE
+             || stage_active[0] || stage_active[1] || stage_active[2] || stage_active[3] || stage_active[4]
+             || fold_request || finish_request || search_busy || luma_release;
+
+endmodule

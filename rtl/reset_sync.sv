@@ -1,0 +1,22 @@
+// Reset synchronizer
+
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Reset pipeline
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
+  end
+
+  // Bypass the flops in test so that the reset pin is controllable
+  assign rst = test_mode ? ~rst_n_in : ~stage2;
+
+endmodule

@@ -1,0 +1,301 @@
+// Tile and pair weights
+
+module weight_unit (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             test_en,
+
+  input  logic [15:0]      noise_gain,
+  input  logic [15:0]      robust_gain,
+  input  logic [16:0][8:0] ttile,
+  input  logic [16:0][8:0] trob,
+
+  input  logic             match_valid,
+  input  logic [4:0]       match_d,
+  input  logic [19:0]      match_sad,
+
+  output logic             wt_valid,
+  output logic [4:0]       wt_d,
+  output logic [8:0]       wt_value,
+  input  logic             wt_pop,
+
+  input  logic             rob_valid,
+  input  logic [8:0]       rob_wt,
+  input  logic [3:0][10:0] rob_diff,
+  output logic             pw_valid,
+  output logic [3:0][8:0]  pw,
+
+  output logic             busy
+);
+
+  // Tile weight path
+  logic        product_valid;
+  logic        level_valid;
+  logic        segment_valid;
+  logic        tile_valid;
+  logic        product_clk;
+  logic        level_clk;
+  logic        segment_clk;
+  logic        tile_clk;
+  logic [27:0] low_full;
+  logic [19:0] low_product;
+  logic [27:0] high_product;
+  logic [28:0] scaled;
+  logic [11:0] level;
+  logic [4:0]  product_d;
+  logic [4:0]  level_d;
+  logic [4:0]  segment_d;
+  logic [4:0]  tile_d;
+  logic [8:0]  tile_weight;
+
+  // Result queue
+  logic [1:0]  queue_count;
+  logic        queue_head;
+  logic        queue_tail;
+  logic        queue_push;
+  logic        queue_pop;
+  logic [4:0]  entry_d [2];
+  logic [8:0]  entry_value [2];
+  logic [1:0]  entry_clk;
+
+  // Robustness path
+  logic             difference_valid;
+  logic             factor_segment_valid;
+  logic             factor_valid;
+  logic             difference_clk;
+  logic             factor_segment_clk;
+  logic             factor_clk;
+  logic             output_clk;
+  logic [26:0]      robust_product [4];
+  logic [11:0]      robust_level [4];
+  logic [8:0]       factor [4];
+  logic [8:0]       difference_wt;
+  logic [8:0]       factor_segment_wt;
+  logic [8:0]       factor_wt;
+  logic [17:0]      pair_product [4];
+
+  // Stage valids
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid        <= 1'b0;
+      level_valid          <= 1'b0;
+      segment_valid        <= 1'b0;
+      tile_valid           <= 1'b0;
+      difference_valid     <= 1'b0;
+      factor_segment_valid <= 1'b0;
+      factor_valid         <= 1'b0;
+      pw_valid             <= 1'b0;
+    end else begin
+      product_valid        <= match_valid;
+      level_valid          <= product_valid;
+      segment_valid        <= level_valid;
+      tile_valid           <= segment_valid;
+      difference_valid     <= rob_valid;
+      factor_segment_valid <= difference_valid;
+      factor_valid         <= factor_segment_valid;
+      pw_valid             <= factor_valid;
+    end
+  end
+
+  // Split the 20x16 product over the gain bytes
+  clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (match_valid),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (product_clk)
+  );
+
+  assign low_full = match_sad * noise_gain[7:0];
+
+  always_ff @(posedge product_clk) begin
+    low_product  <= low_full[27:8];
+    high_product <= match_sad * noise_gain[15:8];
+    product_d    <= match_d;
+  end
+
+  // Normalize: rhu(SADmin * NOISE_GAIN / 2^12), at most 4095
+  assign scaled = 29'(high_product) + 29'(low_product) + 29'd8;
+
+  clock_gate u_level_gate (
+    .clk     (clk),
+    .enable  (product_valid),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (level_clk)
+  );
+
+  always_ff @(posedge level_clk) begin
+    level   <= scaled[28:16] != '0 ? 12'hFFF : scaled[15:4];
+    level_d <= product_d;
+  end
+
+  // Tile weight lookup
+  table_interp u_tile_table (
+    .clk          (clk),
+    .rst          (rst),
+    .test_en      (test_en),
+    .load_segment (level_valid),
+    .load_value   (segment_valid),
+    .x            (level),
+    .nodes        (ttile),
+    .value        (tile_weight)
+  );
+
+  clock_gate u_segment_gate (
+    .clk     (clk),
+    .enable  (level_valid),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    segment_d <= level_d;
+  end
+
+  clock_gate u_tile_gate (
+    .clk     (clk),
+    .enable  (segment_valid),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (tile_clk)
+  );
+
+  always_ff @(posedge tile_clk) begin
+    tile_d <= segment_d;
+  end
+
+  // Result queue
+  assign queue_push = tile_valid;
+  assign queue_pop  = wt_pop && queue_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+      queue_head  <= 1'b0;
+      queue_tail  <= 1'b0;
+    end else begin
+      if (queue_push) begin
+        queue_tail <= ~queue_tail;
+      end
+
+      if (queue_pop) begin
+        queue_head <= ~queue_head;
+      end
+
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic [4:0] d_value;
+    logic [8:0] weight_value;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (queue_push && queue_tail == 1'(e)),
+      .rst     (rst),
+      .test_en (test_en),
+      .gclk    (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      if (rst) begin
+        d_value      <= '0;
+        weight_value <= '0;
+      end else begin
+        d_value      <= tile_d;
+        weight_value <= tile_weight;
+      end
+    end
+
+    assign entry_d[e]     = d_value;
+    assign entry_value[e] = weight_value;
+  end
+
+  assign wt_valid = queue_count != 2'd0;
+  assign wt_d     = entry_d[queue_head];
+  assign wt_value = entry_value[queue_head];
+
+  // Robustness products: rhu(|p - pref| * ROBUST_GAIN / 2^8)
+  clock_gate u_difference_gate (
+    .clk     (clk),
+    .enable  (rob_valid),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      robust_product[j] <= rob_diff[j] * robust_gain + 27'd128;
+    end
+    difference_wt <= rob_wt;
+  end
+
+  // Robustness lookups
+  for (genvar j = 0; j < 4; j++) begin : g_robust
+    assign robust_level[j] = robust_product[j][26:20] != '0 ? 12'hFFF : robust_product[j][19:8];
+
+    table_interp u_robust_table (
+      .clk          (clk),
+      .rst          (rst),
+      .test_en      (test_en),
+      .load_segment (difference_valid),
+      .load_value   (factor_segment_valid),
+      .x            (robust_level[j]),
+      .nodes        (trob),
+      .value        (factor[j])
+    );
+  end
+
+  clock_gate u_factor_segment_gate (
+    .clk     (clk),
+    .enable  (difference_valid),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (factor_segment_clk)
+  );
+
+  always_ff @(posedge factor_segment_clk) begin
+    factor_segment_wt <= difference_wt;
+  end
+
+  clock_gate u_factor_gate (
+    .clk     (clk),
+    .enable  (factor_segment_valid),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    factor_wt <= factor_segment_wt;
+  end
+
+  // Pair weights: rhu(Wt * R / 2^8)
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      pair_product[j] = factor_wt * factor[j] + 18'd128;
+    end
+  end
+
+  clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (factor_valid),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      pw[j] <= pair_product[j][16:8];
+    end
+  end
+
+  assign busy = product_valid || level_valid || segment_valid || tile_valid || wt_valid
+             || difference_valid || factor_segment_valid || factor_valid || pw_valid;
+
+endmodule
