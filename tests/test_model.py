@@ -98,6 +98,13 @@ def test_half_step_on_falling_and_rising_segments():
     assert int(model.table_lookup(rising, 128)) == 1
 
 
+def test_full_steps_follow_every_unit():
+    nodes = tuple(256 if i % 2 else 0 for i in range(16)) + (64,)
+    values = model.table_lookup(nodes, np.arange(4096))
+    assert set(np.abs(np.diff(values[:3841])).tolist()) == {1}
+    assert [int(values[x]) for x in (0, 255, 256, 257, 3840, 4095)] == [0, 255, 256, 255, 256, 65]
+
+
 def test_weights():
     config = model.Config(noise_gain=0x019A, robust_gain=0x0C00, ttile=WORKLOAD_TTILE, trob=WORKLOAD_TROB)
     tile_weight = model.tile_weight(config, 1000)
