@@ -67,7 +67,7 @@ module accumulator
   } token_t;
 
   // End queue
-  end_t       queue [4];
+  wire end_t [3:0] queue;
   logic [1:0] queue_write;
   logic [1:0] queue_read;
   logic [2:0] queue_count;
@@ -79,7 +79,7 @@ module accumulator
 
     clock_gate u_entry_gate (
       .clk     (clk),
-      .enable  (end_valid & (queue_write == i)),
+      .enable  (end_valid & (queue_write == 2'(i))),
       .rst     (rst),
       .test_en (test_en),
       .gclk    (entry_gclk)
@@ -122,6 +122,7 @@ module accumulator
   // Pass engine state
   logic       pass_active;
   logic [7:0] slot;
+  logic [6:0] issue_group;
   logic       pass_frame0;
   logic       pass_tpar;
   logic       pass_wpar;
@@ -132,7 +133,6 @@ module accumulator
   // Token pipeline state
   logic        t0_read;
   logic        t0_emit;
-  logic        t0_ref_read;
   logic        t0_buf;
   logic [7:0]  t0_addr;
   token_t      t0_token;
@@ -141,8 +141,9 @@ module accumulator
   logic        t1_emit;
   token_t      t1_token;
   logic [2:0]  t1_select;
-  logic [11:2] valid;
-  token_t      token [2:7];
+  logic [12:2] valid;
+  wire token_t [8:2]      token;
+  wire [8:3][3:0][10:0]   pair_delay;
   logic        pipe_empty;
   logic        pass_free;
 
@@ -150,13 +151,11 @@ module accumulator
   assign pipe_empty = pass_free & ~(|valid);
 
   // Stall a frame-0 group whose entries the drain of the same parity has not read
-  logic [6:0] issue_group;
   logic [5:0] issue_entry;
   logic       stall;
   logic       issue;
   logic       engine_release;
 
-  assign issue_group = 7'(slot - 8'd1);
   assign issue_entry = {issue_group[6:4], issue_group[2], issue_group[1:0]};
   assign stall = pass_frame0 & (slot != 8'd0) & drain_pending[pass_tpar]
                & ~((drain_cur_par == pass_tpar) & (drain_addr > issue_entry));
@@ -177,6 +176,8 @@ module accumulator
   logic       body_done;
   logic       start_pass;
   logic       fsm_release;
+  logic       release_waiting;
+  logic       release_waiting_par;
   logic       resume_body;
 
   logic        open_par;
@@ -198,7 +199,7 @@ module accumulator
           end
         end
         END_MATCH: begin
-          if (wt_valid & (wt_value == 9'd0) & ~engine_release) begin
+          if (wt_valid & (wt_value == 9'd0) & ~release_waiting) begin
             wt_pop = 1'b1;
             fsm_release = 1'b1;
             body_done = 1'b1;
@@ -209,7 +210,7 @@ module accumulator
           end
         end
         default: begin
-          if ((~head.has_result | wt_valid) & ~engine_release) begin
+          if ((~head.has_result | wt_valid) & ~release_waiting) begin
             wt_pop = head.has_result;
             fsm_release = 1'b1;
             body_done = 1'b1;
@@ -255,8 +256,10 @@ module accumulator
           end
         end
         SeqBody: begin
-          if (body_done) begin
-            seq_state <= head.close_after ? SeqCloseAfter : SeqIdle;
+          if (body_done & head.close_after) begin
+            seq_state <= SeqCloseAfter;
+          end else if (body_done) begin
+            seq_state <= SeqIdle;
           end
         end
         SeqCloseAfter: begin
@@ -273,7 +276,11 @@ module accumulator
         default: begin
           if (close_ready) begin
             close_valid <= 1'b0;
-            seq_state <= resume_body ? SeqBody : SeqIdle;
+          end
+          if (close_ready & resume_body) begin
+            seq_state <= SeqBody;
+          end else if (close_ready) begin
+            seq_state <= SeqIdle;
           end
         end
       endcase
@@ -316,6 +323,7 @@ module accumulator
     if (rst) begin
       pass_active <= 1'b0;
       slot <= '0;
+      issue_group <= '0;
       pass_frame0 <= 1'b0;
       pass_tpar <= 1'b0;
       pass_wpar <= 1'b0;
@@ -325,6 +333,7 @@ module accumulator
     end else if (start_pass) begin
       pass_active <= 1'b1;
       slot <= '0;
+      issue_group <= '1;
       pass_tpar <= head.tpar;
       pass_wpar <= head.wpar;
       if (head.kind == END_FRAME0) begin
@@ -340,6 +349,7 @@ module accumulator
       end
     end else if (issue) begin
       slot <= slot + 8'd1;
+      issue_group <= issue_group + 7'd1;
       if (slot == FlushSlot) begin
         pass_active <= 1'b0;
       end
@@ -347,13 +357,24 @@ module accumulator
   end
 
   // Buffer release
+  // A release for a window that is not read waits a cycle when the pass engine releases its own buffer.
+  logic release_now;
+  logic release_now_par;
+
+  assign release_now = fsm_release | release_waiting;
+  assign release_now_par = release_waiting ? release_waiting_par : head.wpar;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      release_waiting <= 1'b0;
+      release_waiting_par <= 1'b0;
       wbuf_release <= 1'b0;
       wbuf_release_par <= 1'b0;
     end else begin
-      wbuf_release <= engine_release | fsm_release;
-      wbuf_release_par <= engine_release ? pass_wpar : head.wpar;
+      release_waiting <= release_now & engine_release;
+      release_waiting_par <= release_now_par;
+      wbuf_release <= engine_release | release_now;
+      wbuf_release_par <= engine_release ? pass_wpar : release_now_par;
     end
   end
 
@@ -372,11 +393,9 @@ module accumulator
     if (rst) begin
       t0_read <= 1'b0;
       t0_emit <= 1'b0;
-      t0_ref_read <= 1'b0;
     end else begin
       t0_read <= issue & (slot != FlushSlot);
       t0_emit <= issue & (slot != 8'd0);
-      t0_ref_read <= issue & (slot != 8'd0) & ~pass_frame0;
     end
   end
 
@@ -422,8 +441,13 @@ module accumulator
   end
 
   always_ff @(posedge t1_gclk) begin
-    t1_token <= t0_token;
-    t1_select <= t0_select;
+    if (rst) begin
+      t1_token <= '0;
+      t1_select <= '0;
+    end else begin
+      t1_token <= t0_token;
+      t1_select <= t0_select;
+    end
   end
 
   // Column alignment
@@ -439,6 +463,46 @@ module accumulator
     .group   (aligned)
   );
 
+  // Aligned group, straight from the window store read data
+  logic            t2_gclk;
+  token_t          token_t2;
+  logic [7:0][9:0] aligned_t2;
+
+  clock_gate u_t2_gate (
+    .clk     (clk),
+    .enable  (t1_emit),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (t2_gclk)
+  );
+
+  always_ff @(posedge t2_gclk) begin
+    token_t2 <= t1_token;
+    aligned_t2 <= aligned;
+  end
+
+  assign token[2] = token_t2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end else begin
+      valid[2] <= t1_emit;
+      valid[12:3] <= valid[11:2];
+    end
+  end
+
+  // Reference raw tile, read for a match group and written on frame 0
+  logic ref_read;
+  logic ref_write;
+
+  assign ref_read = t1_emit & ~t1_token.frame0;
+  assign ref_write = valid[2] & token[2].frame0;
+  assign rr_ce = ref_read | ref_write;
+  assign rr_we = ref_write;
+  assign rr_addr = ref_write ? {token[2].tpar, token[2].group} : {t1_token.tpar, t1_token.group};
+  assign rr_wdata = aligned_t2;
+
   // Pair sums of the window and of the reference
   logic [3:0][10:0] pair_now;
   logic [3:0][10:0] pair_ref_now;
@@ -449,81 +513,16 @@ module accumulator
   for (genvar b = 0; b < 4; b++) begin : g_pair
     localparam int Left = 4 * (b / 2) + (b % 2);
 
-    assign pair_now[b] = {1'b0, aligned[Left]} + {1'b0, aligned[Left + 2]};
+    assign pair_now[b] = {1'b0, aligned_t2[Left]} + {1'b0, aligned_t2[Left + 2]};
     assign pair_ref_now[b] = {1'b0, reference[Left]} + {1'b0, reference[Left + 2]};
   end
 
-  // Group stage
-  logic             t2_gclk;
-  logic             frame0_gclk;
-  logic             match_gclk;
-  logic [3:0][10:0] pair_t2;
-  logic [3:0][10:0] pair_ref;
-  logic [7:0][9:0]  aligned_t2;
-
-  clock_gate u_t2_gate (
-    .clk     (clk),
-    .enable  (t1_emit),
-    .rst     (rst),
-    .test_en (test_en),
-    .gclk    (t2_gclk)
-  );
-
-  clock_gate u_frame0_gate (
-    .clk     (clk),
-    .enable  (t1_emit & t1_token.frame0),
-    .rst     (rst),
-    .test_en (test_en),
-    .gclk    (frame0_gclk)
-  );
-
-  clock_gate u_match_gate (
-    .clk     (clk),
-    .enable  (t1_emit & ~t1_token.frame0),
-    .rst     (rst),
-    .test_en (test_en),
-    .gclk    (match_gclk)
-  );
-
-  token_t token_t2;
-
-  always_ff @(posedge t2_gclk) begin
-    token_t2 <= t1_token;
-    pair_t2 <= pair_now;
-  end
-
-  assign token[2] = token_t2;
-
-  always_ff @(posedge frame0_gclk) begin
-    aligned_t2 <= aligned;
-  end
-
-  always_ff @(posedge match_gclk) begin
-    pair_ref <= pair_ref_now;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid <= '0;
-    end else begin
-      valid[2] <= t1_emit;
-      valid[11:3] <= valid[10:2];
-    end
-  end
-
-  // Reference raw tile, written on frame 0 and read otherwise
-  logic ref_write;
-
-  assign ref_write = valid[2] & token[2].frame0;
-  assign rr_ce = t0_ref_read | ref_write;
-  assign rr_we = ref_write;
-  assign rr_addr = ref_write ? {token[2].tpar, token[2].group} : {t0_token.tpar, t0_token.group};
-  assign rr_wdata = aligned_t2;
-
-  // Difference stage
+  // Pair stage
   logic             t3_gclk;
-  logic             diff_gclk;
-  logic [3:0][10:0] difference;
+  logic             match_gclk;
+  token_t           token_t3;
+  logic [3:0][10:0] pair_t3;
+  logic [3:0][10:0] pair_ref;
 
   clock_gate u_t3_gate (
     .clk     (clk),
@@ -533,9 +532,33 @@ module accumulator
     .gclk    (t3_gclk)
   );
 
-  clock_gate u_diff_gate (
+  clock_gate u_match_gate (
     .clk     (clk),
     .enable  (valid[2] & ~token[2].frame0),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (match_gclk)
+  );
+
+  always_ff @(posedge t3_gclk) begin
+    token_t3 <= token[2];
+    pair_t3 <= pair_now;
+  end
+
+  assign token[3] = token_t3;
+  assign pair_delay[3] = pair_t3;
+
+  always_ff @(posedge match_gclk) begin
+    pair_ref <= pair_ref_now;
+  end
+
+  // Difference stage
+  logic             diff_gclk;
+  logic [3:0][10:0] difference;
+
+  clock_gate u_diff_gate (
+    .clk     (clk),
+    .enable  (valid[3] & ~token[3].frame0),
     .rst     (rst),
     .test_en (test_en),
     .gclk    (diff_gclk)
@@ -543,25 +566,12 @@ module accumulator
 
   for (genvar b = 0; b < 4; b++) begin : g_diff
     always_ff @(posedge diff_gclk) begin
-      difference[b] <= (pair_t2[b] >= pair_ref[b]) ? pair_t2[b] - pair_ref[b] : pair_ref[b] - pair_t2[b];
+      difference[b] <= (pair_t3[b] >= pair_ref[b]) ? pair_t3[b] - pair_ref[b] : pair_ref[b] - pair_t3[b];
     end
   end
 
   // Pair sums wait for the pair weights
-  logic [3:0][10:0] pair_delay [3:7];
-
-  token_t           token_t3;
-  logic [3:0][10:0] pair_t3;
-
-  always_ff @(posedge t3_gclk) begin
-    token_t3 <= token[2];
-    pair_t3 <= pair_t2;
-  end
-
-  assign token[3] = token_t3;
-  assign pair_delay[3] = pair_t3;
-
-  for (genvar k = 4; k <= 7; k++) begin : g_delay
+  for (genvar k = 4; k <= 8; k++) begin : g_delay
     logic delay_gclk;
 
     clock_gate u_delay_gate (
@@ -585,33 +595,37 @@ module accumulator
   end
 
   // Robustness port
-  assign rob_valid = valid[3] & ~token[3].frame0;
+  assign rob_valid = valid[4] & ~token[4].frame0;
   assign rob_wt = pass_weight;
   assign rob_diff = difference;
 
   // Bank read and write addresses
-  logic [6:0] entry_address_t7;
-  logic       first_t7;
-  logic [6:0] entry_address [8:11];
-  logic       first [8:11];
+  logic [6:0] entry_address_t8;
+  logic       first_t8;
+  wire [12:8][6:0] entry_address;
+  wire [10:8]      first;
 
-  assign entry_address_t7 = {token[7].tpar, token[7].group[6:4], token[7].group[2], token[7].group[1:0]};
-  assign first_t7 = token[7].frame0 & ~token[7].group[3];
+  assign entry_address_t8 = {token[8].tpar, token[8].group[6:4], token[8].group[2], token[8].group[1:0]};
+  assign first_t8 = token[8].frame0 & ~token[8].group[3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_ren <= 1'b0;
       bank_raddr <= '0;
     end else begin
-      bank_ren <= valid[7] & ~first_t7;
-      if (valid[7]) begin
-        bank_raddr <= entry_address_t7;
+      bank_ren <= valid[8] & ~first_t8;
+      if (valid[8]) begin
+        bank_raddr <= entry_address_t8;
       end
     end
   end
 
-  for (genvar k = 8; k <= 11; k++) begin : g_address
-    logic address_gclk;
+  assign entry_address[8] = entry_address_t8;
+  assign first[8] = first_t8;
+
+  for (genvar k = 9; k <= 12; k++) begin : g_address
+    logic       address_gclk;
+    logic [6:0] stage_address;
 
     clock_gate u_address_gate (
       .clk     (clk),
@@ -621,24 +635,30 @@ module accumulator
       .gclk    (address_gclk)
     );
 
-    logic [6:0] stage_address;
-    logic       stage_first;
-
     always_ff @(posedge address_gclk) begin
       if (rst) begin
         stage_address <= '0;
-        stage_first <= 1'b0;
-      end else if (k == 8) begin
-        stage_address <= entry_address_t7;
-        stage_first <= first_t7;
       end else begin
         stage_address <= entry_address[k-1];
-        stage_first <= first[k-1];
       end
     end
 
     assign entry_address[k] = stage_address;
-    assign first[k] = stage_first;
+
+    // The load flag is needed up to the stage that captures the old entry
+    if (k <= 10) begin : g_first
+      logic stage_first;
+
+      always_ff @(posedge address_gclk) begin
+        if (rst) begin
+          stage_first <= 1'b0;
+        end else begin
+          stage_first <= first[k-1];
+        end
+      end
+
+      assign first[k] = stage_first;
+    end
   end
 
   // Entry lanes
@@ -647,26 +667,30 @@ module accumulator
       .clk          (clk),
       .rst          (rst),
       .test_en      (test_en),
-      .operand_load (valid[7]),
-      .weight       (token[7].frame0 ? FullWeight : pw[b]),
-      .pair_sum     (pair_delay[7][b]),
-      .active       (valid[8] | valid[9] | valid[10]),
+      .operand_load (valid[8]),
+      .weight       (token[8].frame0 ? FullWeight : pw[b]),
+      .pair_sum     (pair_delay[8][b]),
+      .active       (valid[9] | valid[10] | valid[11]),
       .first        (first[10]),
       .bank_rdata   (bank_rdata[b]),
       .bank_wdata   (bank_wdata[b])
     );
   end
 
-  assign bank_wen = {4{valid[11]}};
-  assign bank_waddr = entry_address[11];
+  assign bank_wen = {4{valid[12]}};
+  assign bank_waddr = entry_address[12];
 
-  assign busy = (queue_count != 3'd0) | (seq_state != SeqIdle) | ~pipe_empty | close_valid | wbuf_release;
+  assign busy = (queue_count != 3'd0) | (seq_state != SeqIdle) | ~pipe_empty | close_valid | wbuf_release
+              | release_waiting;
 
   // Checks
-  weight_on_time : assert property (@(posedge clk) disable iff (rst)
-    valid[7] & ~token[7].frame0 |-> pw_valid);
-
-  queue_room : assert property (@(posedge clk) disable iff (rst)
-    end_valid |-> queue_count != 3'd4);
+  always @(posedge clk) begin
+    if (~rst & valid[8] & ~token[8].frame0) begin
+      assert (pw_valid);
+    end
+    if (~rst & end_valid) begin
+      assert (queue_count != 3'd4);
+    end
+  end
 
 endmodule

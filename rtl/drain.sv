@@ -39,7 +39,7 @@ module drain (
   } tile_t;
 
   // Close queue, an entry stays until its last beat leaves the FIFO
-  tile_t      tiles [2];
+  wire tile_t [1:0] tiles;
   logic       tile_write;
   logic       tile_read;
   logic       tile_send;
@@ -57,7 +57,7 @@ module drain (
 
     clock_gate u_tile_gate (
       .clk     (clk),
-      .enable  (close_push & (tile_write == i)),
+      .enable  (close_push & (tile_write == 1'(i))),
       .rst     (rst),
       .test_en (test_en),
       .gclk    (tile_gclk)
@@ -215,7 +215,13 @@ module drain (
   assign busy = (tile_count != 2'd0) | ~fifo_empty | out_valid | read_data_valid;
 
   // Checks
-  push_needs_room : assert property (@(posedge clk) disable iff (rst)
-    close_valid & ~close_ready |=> close_valid);
+  logic close_held;
+
+  always @(posedge clk) begin
+    close_held <= close_valid & ~close_ready & ~rst;
+    if (close_held) begin
+      assert (close_valid);
+    end
+  end
 
 endmodule

@@ -33,14 +33,13 @@ module entry_lane (
 
   // Multiply, update and write registers of the lane
   logic        lane_gclk;
-  logic [13:0] product_low;
-  logic [12:0] product_high;
+  logic [11:0] product_low;
+  logic [11:0] product_middle;
+  logic [10:0] product_high;
   logic [8:0]  weight_m1;
   logic [18:0] product;
   logic [8:0]  weight_m2;
   logic [38:0] entry_old;
-  logic [24:0] sum_base;
-  logic [13:0] total_base;
   logic [38:0] entry_new;
 
   clock_gate u_lane_gate (
@@ -51,26 +50,34 @@ module entry_lane (
     .gclk    (lane_gclk)
   );
 
-  // Split the multiply over two stages
+  // Weight times four bits of the pair sum
+  // The masked rows are summed in one expression, which synthesis builds as one carry-save tree.
+  function automatic logic [11:0] partial(input logic [8:0] multiplicand, input logic [3:0] bits);
+    logic [3:0][11:0] row;
+    for (int i = 0; i < 4; i++) begin
+      row[i] = {12{bits[i]}} & (12'(multiplicand) << i);
+    end
+    return row[0] + row[1] + row[2] + row[3];
+  endfunction
+
+  // Split the multiply over two stages, three partial products and then their sum
   always_ff @(posedge lane_gclk) begin
-    product_low <= 14'(weight_q) * 14'(pair_q[5:0]);
-    product_high <= 13'(weight_q) * 13'(pair_q[10:6]);
+    product_low <= partial(weight_q, pair_q[3:0]);
+    product_middle <= partial(weight_q, pair_q[7:4]);
+    product_high <= 11'(partial(weight_q, {1'b0, pair_q[10:8]}));
     weight_m1 <= weight_q;
   end
 
   always_ff @(posedge lane_gclk) begin
-    product <= 19'(product_low) + {product_high, 6'b0};
+    product <= 19'(product_low) + {3'b0, product_middle, 4'b0} + {product_high, 8'b0};
     weight_m2 <= weight_m1;
-    entry_old <= bank_rdata;
+    entry_old <= first ? 39'd0 : bank_rdata;
   end
 
-  // Load in place of adding on the first pair
-  assign sum_base = first ? 25'd0 : entry_old[24:0];
-  assign total_base = first ? 14'd0 : entry_old[38:25];
-
+  // Add the weighted pair to the entry
   always_ff @(posedge lane_gclk) begin
-    entry_new[24:0] <= sum_base + 25'(product);
-    entry_new[38:25] <= total_base + 14'(weight_m2);
+    entry_new[24:0] <= entry_old[24:0] + 25'(product);
+    entry_new[38:25] <= entry_old[38:25] + 14'(weight_m2);
   end
 
   assign bank_wdata = entry_new;

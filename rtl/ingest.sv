@@ -163,7 +163,7 @@ module ingest
   assign quarter = in_beat[1:0];
 
   // Luma row buffer, one gate for each half
-  logic [1:0][119:0] luma_half;
+  wire [1:0][119:0] luma_half;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic             half_gclk;
@@ -171,7 +171,7 @@ module ingest
 
     clock_gate u_half_gate (
       .clk     (clk),
-      .enable  (in_store & (quarter[1] == h[0])),
+      .enable  (in_store & (quarter[1] == 1'(h))),
       .rst     (rst),
       .test_en (test_en),
       .gclk    (half_gclk)
@@ -246,13 +246,22 @@ module ingest
   logic [3:0]  cur_index;
   logic        cur_final;
   logic [15:0] cur_tag;
+  logic        fields_gclk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_fields_gate (
+    .clk     (clk),
+    .enable  (in_valid & in_first),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (fields_gclk)
+  );
+
+  always_ff @(posedge fields_gclk) begin
     if (rst) begin
       window_index <= '0;
       window_final <= 1'b0;
       window_tag <= '0;
-    end else if (in_valid & in_first) begin
+    end else begin
       window_index <= in_index;
       window_final <= in_final;
       window_tag <= in_tag;
@@ -376,26 +385,44 @@ module ingest
   end
 
   // Update the open tile
+  logic verdict_gclk;
+
+  clock_gate u_verdict_gate (
+    .clk     (clk),
+    .enable  (judge | close_now),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (verdict_gclk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tile_open_q <= 1'b0;
-      tile_tag <= '0;
       tile_par <= 1'b1;
-      last_index <= '0;
     end else if (judge) begin
       if (verdict.kind == END_FRAME0) begin
         tile_open_q <= ~cur_final;
-        tile_tag <= cur_tag;
         tile_par <= ~tile_par;
-        last_index <= '0;
       end else if (frame_zero | verdict.close_after) begin
         tile_open_q <= 1'b0;
+      end
+    end else if (close_now) begin
+      tile_open_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge verdict_gclk) begin
+    if (rst) begin
+      tile_tag <= '0;
+      last_index <= '0;
+    end else if (judge) begin
+      if (verdict.kind == END_FRAME0) begin
+        tile_tag <= cur_tag;
+        last_index <= '0;
       end
       if (verdict.kind == END_MATCH) begin
         last_index <= cur_index;
       end
-    end else if (close_now) begin
-      tile_open_q <= 1'b0;
     end
   end
 
@@ -405,7 +432,6 @@ module ingest
   always_ff @(posedge clk) begin
     if (rst) begin
       end_valid <= 1'b0;
-      end_desc <= '0;
       drop_pulse <= 1'b0;
       drop_cause <= '0;
       incomplete_pulse <= 1'b0;
@@ -414,15 +440,20 @@ module ingest
       drop_pulse <= judge & (verdict.kind == END_DROP);
       drop_cause <= judge ? cause : 4'd0;
       incomplete_pulse <= judge & (verdict.close_before | verdict.close_after & verdict.incomplete) | close_now;
-      if (judge) begin
-        end_desc <= verdict;
-      end else if (close_now) begin
-        end_desc <= '0;
-        end_desc.kind <= END_CLOSE;
-        end_desc.tpar <= tile_par;
-        end_desc.tag <= tile_tag;
-        end_desc.incomplete <= 1'b1;
-      end
+    end
+  end
+
+  always_ff @(posedge verdict_gclk) begin
+    if (rst) begin
+      end_desc <= '0;
+    end else if (judge) begin
+      end_desc <= verdict;
+    end else begin
+      end_desc <= '0;
+      end_desc.kind <= END_CLOSE;
+      end_desc.tpar <= tile_par;
+      end_desc.tag <= tile_tag;
+      end_desc.incomplete <= 1'b1;
     end
   end
 
@@ -453,18 +484,16 @@ module ingest
   // Decide TREADY for the next cycle
   logic buffer_free;
   logic region_free;
-  logic end_push_clear;
   logic can_start;
   logic in_window_next;
 
   assign buffer_free = ~buffer_busy[next_par] | wbuf_release & (wbuf_release_par == next_par);
   assign region_free = ~region_busy[next_par] | luma_release & (luma_release_par == next_par);
 
-  // end_ready means room for two entries, so one push may still be in flight
-  assign end_push_clear = 32'(end_valid) + 32'(judge) + 32'(accept & s_tlast) <= 1;
-
+  // end_ready means room for two entries. The start push holds TREADY low for three cycles after a
+  // first beat, so at most one end push is still in flight when a window is admitted.
   assign can_start = enable & ~disable_request & ~first_beat & ~(in_valid & in_first)
-                   & ~start_valid & start_ready & end_ready & end_push_clear
+                   & ~start_valid & start_ready & end_ready
                    & buffer_free & region_free;
   assign in_window_next = accept ? ~s_tlast : in_window;
 
@@ -480,7 +509,10 @@ module ingest
               | tile_open_q | (|buffer_busy) | (|region_busy);
 
   // Checks
-  start_push_free : assert property (@(posedge clk) disable iff (rst)
-    in_valid & in_first |-> ~start_valid | start_ready);
+  always @(posedge clk) begin
+    if (~rst & in_valid & in_first) begin
+      assert (~start_valid | start_ready);
+    end
+  end
 
 endmodule

@@ -70,23 +70,87 @@ module matcher #(
 
   localparam int REF_ROWS = ref_rows_needed();
 
-  // Row geometry
-  function automatic logic [4:0] first_position(input logic [4:0] row);
-    if (row < 5'd4) begin
-      return 5'(5 * (4 - int'(row)));
-    end
-    return 5'd0;
+  // Row geometry: valid positions and chunks of window row w
+  function automatic int first_position_of(int w);
+    return w < 4 ? 5 * (4 - w) : 0;
   endfunction
 
-  function automatic logic [4:0] last_position(input logic [4:0] row);
-    if (row > 5'd15) begin
-      return 5'(5 * (20 - int'(row)) - 1);
-    end
-    return 5'd24;
+  function automatic int last_position_of(int w);
+    return w > 15 ? 5 * (20 - w) - 1 : 24;
   endfunction
 
-  function automatic logic [3:0] chunk_of(input logic [4:0] position);
-    return 4'(int'(position) / LANES);
+  // Tables on a row or a chunk number, small enough to collapse into gates
+  function automatic logic [5:0] first_position(input logic [4:0] row);
+    first_position = '0;
+    for (int w = 0; w < 20; w++) begin
+      if (row == 5'(w)) begin
+        first_position = 6'(first_position_of(w));
+      end
+    end
+  endfunction
+
+  function automatic logic [5:0] last_position(input logic [4:0] row);
+    last_position = '0;
+    for (int w = 0; w < 20; w++) begin
+      if (row == 5'(w)) begin
+        last_position = 6'(last_position_of(w));
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] first_chunk(input logic [4:0] row);
+    first_chunk = '0;
+    for (int w = 0; w < 20; w++) begin
+      if (row == 5'(w)) begin
+        first_chunk = 4'(first_position_of(w) / LANES);
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] last_chunk_of(input logic [4:0] row);
+    last_chunk_of = '0;
+    for (int w = 0; w < 20; w++) begin
+      if (row == 5'(w)) begin
+        last_chunk_of = 4'(last_position_of(w) / LANES);
+      end
+    end
+  endfunction
+
+  // Reference row of lane i relative to the chunk's first reference row
+  function automatic logic [2:0] lane_offset(input logic [3:0] chunk, input int i);
+    lane_offset = '0;
+    for (int m = 0; m < CHUNKS; m++) begin
+      if (chunk == 4'(m)) begin
+        lane_offset = 3'((m * LANES + i) / 5 - m * LANES / 5);
+      end
+    end
+  endfunction
+
+  function automatic logic [4:0] lane_dx(input logic [3:0] chunk, input int i);
+    lane_dx = '0;
+    for (int m = 0; m < CHUNKS; m++) begin
+      if (chunk == 4'(m)) begin
+        lane_dx = 5'b1 << ((m * LANES + i) % 5);
+      end
+    end
+  endfunction
+
+  // Reference row r of a window sits in slot r mod 5. Chunk m of row w starts
+  // at reference row w - 4 + m * SAD_LANES / 5, so its slot is the slot of
+  // row w - 4 advanced by this offset.
+  function automatic logic [2:0] chunk_slot_offset(input logic [3:0] chunk);
+    chunk_slot_offset = '0;
+    for (int m = 0; m < CHUNKS + 1; m++) begin
+      if (chunk == 4'(m)) begin
+        chunk_slot_offset = 3'((m * LANES / 5) % 5);
+      end
+    end
+  endfunction
+
+  function automatic logic [2:0] slot_add(input logic [2:0] slot, input logic [2:0] offset);
+    logic [3:0] sum;
+    sum = 4'(slot) + 4'(offset);
+    return sum >= 4'd5 ? 3'(sum - 4'd5) : 3'(sum);
   endfunction
 
   // Start queue
@@ -116,6 +180,7 @@ module matcher #(
   logic       first_issue;
   logic       last_chunk;
   logic [4:0] row_after;
+  logic [3:0] chunk_after;
   logic       started_after;
   logic       window_cut;
   logic       cut_end;
@@ -157,21 +222,24 @@ module matcher #(
   logic [LANES-1:0] item_valid;
   logic [2:0]   ref_offset [LANES];
   logic [REF_ROWS-1:0] ref_used;
+  logic [2:0]   base_slot;
+  logic [2:0]   next_base_slot;
   logic [2:0]   first_slot;
+  logic [2:0]   next_chunk_slot;
+  logic [2:0]   next_row_slot;
   logic [191:0] ref_row [REF_ROWS];
 
   // Chunk control: broadcast, operand, difference, partial and sum stages
   logic             broadcast_clk;
   logic [LANES-1:0] broadcast_valid;
   logic [3:0]       broadcast_chunk;
-  logic [2:0]       broadcast_load_group;
-  logic [2:0]       broadcast_fold_group;
+  logic [4:0]       broadcast_load_select;
+  logic [4:0]       broadcast_fold_select;
   logic             stage_active [5];
   logic [3:0]       stage_chunk [5];
-  logic             stage_load [5];
-  logic [2:0]       stage_load_group [5];
+  logic [4:0]       stage_load_select [5];
   logic             stage_fold [5];
-  logic [2:0]       stage_fold_group [5];
+  logic [4:0]       stage_fold_select [5];
   logic             stage_finish [5];
   logic [4:1]       stage_clk;
 
@@ -189,7 +257,7 @@ module matcher #(
 
   // Fold requests
   logic       fold_request;
-  logic [2:0] fold_request_group;
+  logic [4:0] fold_request_select;
   logic       finish_request;
   logic       search_busy;
 
@@ -287,7 +355,7 @@ module matcher #(
   assign row_data_ready = next_valid || luma_arrive;
   assign issue          = state == MATCH && (row_started || row_data_ready && ref_ready);
   assign first_issue    = issue && !row_started;
-  assign last_chunk     = chunk == chunk_of(last_position(row));
+  assign last_chunk     = chunk == last_chunk_of(row);
 
   // A window cut short ends once no reference read is in flight
   assign window_cut = state == MATCH && !row_started && window_ended && rows_written <= row;
@@ -297,23 +365,40 @@ module matcher #(
   assign row_after     = issue && last_chunk ? row + 5'd1 : row;
   assign started_after = issue ? !last_chunk : row_started;
 
+  // Slots of the next chunk and of the next row's first chunk
+  assign next_base_slot  = base_slot == 3'd4 ? 3'd0 : base_slot + 3'd1;
+  assign next_chunk_slot = slot_add(base_slot, chunk_slot_offset(chunk + 4'd1));
+  assign next_row_slot   = slot_add(next_base_slot, chunk_slot_offset(first_chunk(row + 5'd1)));
+
+  always_comb begin
+    chunk_after = chunk;
+    if (issue) begin
+      chunk_after = last_chunk ? first_chunk(row + 5'd1) : chunk + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       row         <= '0;
       chunk       <= '0;
       row_started <= 1'b0;
+      base_slot   <= 3'd1;
+      first_slot  <= '0;
     end else if (pop) begin
       row         <= '0;
-      chunk       <= chunk_of(first_position(5'd0));
+      chunk       <= first_chunk(5'd0);
       row_started <= 1'b0;
-    end else if (issue) begin
-      if (last_chunk) begin
-        row         <= row + 5'd1;
-        chunk       <= chunk_of(first_position(row + 5'd1));
-        row_started <= 1'b0;
-      end else begin
-        chunk       <= chunk + 4'd1;
-        row_started <= 1'b1;
+      base_slot   <= 3'd1;
+      first_slot  <= slot_add(3'd1, chunk_slot_offset(first_chunk(5'd0)));
+    end else begin
+      row         <= row_after;
+      chunk       <= chunk_after;
+      row_started <= started_after;
+      if (issue && last_chunk) begin
+        base_slot  <= next_base_slot;
+        first_slot <= next_row_slot;
+      end else if (issue) begin
+        first_slot <= next_chunk_slot;
       end
     end
   end
@@ -343,10 +428,7 @@ module matcher #(
     end else begin
       luma_arrive <= read_done;
       luma_rd     <= luma_request;
-
-      if (luma_request) begin
-        luma_raddr <= {window_wpar, fetch_after};
-      end
+      luma_raddr  <= {window_wpar, fetch_after};
 
       if (pop) begin
         fetch_row <= queue_mode[queue_head] == MODE_COPY ? 5'd2 : 5'd0;
@@ -398,7 +480,8 @@ module matcher #(
     luma_current <= next_valid ? luma_next : luma_rdata;
   end
 
-  // Reference fetch; row j replaces row j-5 once the chunks reading it have issued
+  // Reference fetch. Row j takes the slot of row j-5, so it is read only once
+  // the chunks that use row j-5 have issued.
   always_comb begin
     ref_read = 1'b0;
     if (state == MATCH && !window_cut && ref_request < 5'd16) begin
@@ -476,11 +559,9 @@ module matcher #(
   // Chunk items
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      position[i]   = 6'(int'(chunk) * LANES + i);
-      item_valid[i] = issue
-                   && position[i] >= 6'(first_position(row))
-                   && position[i] <= 6'(last_position(row));
-      ref_offset[i] = 3'(int'(position[i]) / 5 - int'(chunk) * LANES / 5);
+      position[i]   = 6'(chunk) * 6'(LANES) + 6'(i);
+      item_valid[i] = issue && position[i] >= first_position(row) && position[i] <= last_position(row);
+      ref_offset[i] = lane_offset(chunk, i);
     end
 
     ref_used = '0;
@@ -492,10 +573,6 @@ module matcher #(
       end
     end
   end
-
-  // Reference row r of the window sits in slot r mod 5; chunk m starts at
-  // row - 4 + m * SAD_LANES / 5
-  assign first_slot = 3'((int'(row) + 1 + int'(chunk) * LANES / 5) % 5);
 
   ref_row_bank #(
     .ROWS (REF_ROWS)
@@ -516,13 +593,11 @@ module matcher #(
     if (rst) begin
       stage_active[0] <= 1'b0;
       broadcast_valid <= '0;
-      stage_load[0]   <= 1'b0;
       stage_fold[0]   <= 1'b0;
       stage_finish[0] <= 1'b0;
     end else begin
       stage_active[0] <= issue || cut_end;
       broadcast_valid <= item_valid;
-      stage_load[0]   <= issue && row <= 5'd4;
       stage_fold[0]   <= issue && last_chunk && row >= 5'd15;
       stage_finish[0] <= window_end;
     end
@@ -537,9 +612,9 @@ module matcher #(
   );
 
   always_ff @(posedge broadcast_clk) begin
-    broadcast_chunk      <= chunk;
-    broadcast_load_group <= row[2:0];
-    broadcast_fold_group <= 3'(row - 5'd15);
+    broadcast_chunk       <= chunk;
+    broadcast_load_select <= row <= 5'd4 ? 5'b1 << row : 5'b0;
+    broadcast_fold_select <= 5'b1 << 3'(row - 5'd15);
   end
 
   // Lane operands
@@ -552,7 +627,7 @@ module matcher #(
       logic [2:0] broadcast_offset;
 
       always_ff @(posedge broadcast_clk) begin
-        broadcast_dx     <= 5'b1 << (int'(position[i]) % 5);
+        broadcast_dx     <= lane_dx(chunk, i);
         broadcast_offset <= ref_offset[i];
       end
 
@@ -581,23 +656,21 @@ module matcher #(
     );
   end
 
-  assign stage_chunk[0]      = broadcast_chunk;
-  assign stage_load_group[0] = broadcast_load_group;
-  assign stage_fold_group[0] = broadcast_fold_group;
+  assign stage_chunk[0]       = broadcast_chunk;
+  assign stage_load_select[0] = broadcast_load_select;
+  assign stage_fold_select[0] = broadcast_fold_select;
 
   // Chunk control alongside the lanes
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 1; s < 5; s++) begin
         stage_active[s] <= 1'b0;
-        stage_load[s]   <= 1'b0;
         stage_fold[s]   <= 1'b0;
         stage_finish[s] <= 1'b0;
       end
     end else begin
       for (int s = 1; s < 5; s++) begin
         stage_active[s] <= stage_active[s-1];
-        stage_load[s]   <= stage_load[s-1];
         stage_fold[s]   <= stage_fold[s-1];
         stage_finish[s] <= stage_finish[s-1];
       end
@@ -614,28 +687,29 @@ module matcher #(
     );
 
     logic [3:0] chunk_value;
-    logic [2:0] load_group_value;
-    logic [2:0] fold_group_value;
+    logic [4:0] load_select_value;
+    logic [4:0] fold_select_value;
 
     always_ff @(posedge stage_clk[s]) begin
-      chunk_value      <= stage_chunk[s-1];
-      load_group_value <= stage_load_group[s-1];
-      fold_group_value <= stage_fold_group[s-1];
+      chunk_value       <= stage_chunk[s-1];
+      load_select_value <= stage_load_select[s-1];
+      fold_select_value <= stage_fold_select[s-1];
     end
 
-    assign stage_chunk[s]      = chunk_value;
-    assign stage_load_group[s] = load_group_value;
-    assign stage_fold_group[s] = fold_group_value;
+    assign stage_chunk[s]       = chunk_value;
+    assign stage_load_select[s] = load_select_value;
+    assign stage_fold_select[s] = fold_select_value;
   end
 
-  // SAD accumulators; the first update of a window (r = 0) loads
+  // SAD accumulators. The first update of a window (r = 0) loads instead of
+  // adding, so a window cut short leaves nothing behind.
   for (genvar d = 0; d < 25; d++) begin : g_sad
     localparam int POSITION = 5 * (4 - d / 5) + d % 5;
     localparam int LANE     = POSITION % LANES;
     localparam int CHUNK    = POSITION / LANES;
 
     assign sad_update[d] = lane_sum_valid[LANE] && stage_chunk[4] == 4'(CHUNK);
-    assign sad_load[d]   = stage_load[4] && stage_load_group[4] == 3'(d / 5);
+    assign sad_load[d]   = stage_load_select[4][d / 5];
 
     clock_gate u_sad_gate (
       .clk     (clk),
@@ -648,7 +722,7 @@ module matcher #(
     logic [19:0] value;
 
     always_ff @(posedge sad_clk[d]) begin
-      value <= (sad_load[d] ? 20'd0 : value) + 20'(lane_sum[LANE]);
+      value <= sad_load[d] ? 20'(lane_sum[LANE]) : value + 20'(lane_sum[LANE]);
     end
 
     assign sad[d] = value;
@@ -657,14 +731,14 @@ module matcher #(
   // Fold a dy group once its last row has been added
   always_ff @(posedge clk) begin
     if (rst) begin
-      fold_request       <= 1'b0;
-      fold_request_group <= '0;
-      finish_request     <= 1'b0;
+      fold_request        <= 1'b0;
+      fold_request_select <= '0;
+      finish_request      <= 1'b0;
     end else begin
       fold_request   <= stage_fold[4];
       finish_request <= stage_finish[4];
       if (stage_fold[4]) begin
-        fold_request_group <= stage_fold_group[4];
+        fold_request_select <= stage_fold_select[4];
       end
     end
   end
@@ -674,7 +748,7 @@ module matcher #(
     .rst         (rst),
     .test_en     (test_en),
     .fold        (fold_request),
-    .fold_group  (fold_request_group),
+    .fold_select (fold_request_select),
     .finish      (finish_request),
     .sad         (sad),
     .match_valid (match_valid),

@@ -5,7 +5,7 @@ module sad_search (
   input  logic        rst,
   input  logic        test_en,
   input  logic        fold,
-  input  logic [2:0]  fold_group,
+  input  logic [4:0]  fold_select,
   input  logic        finish,
   input  logic [19:0] sad [25],
   output logic        match_valid,
@@ -16,17 +16,17 @@ module sad_search (
 
   localparam logic [4:0] NO_MOTION = 5'd12;
 
+  logic        candidate_valid;
   logic        pair_valid;
   logic        triple_valid;
   logic        group_valid;
+  logic        candidate_finish;
   logic        pair_finish;
   logic        triple_finish;
   logic        group_finish;
   logic        minimum_finish;
-  logic [2:0]  pair_group;
-  logic [2:0]  triple_group;
-  logic [2:0]  group_index;
 
+  logic        candidate_clk;
   logic        pair_clk;
   logic        triple_clk;
   logic        group_clk;
@@ -34,25 +34,31 @@ module sad_search (
   logic        center_clk;
   logic        result_clk;
 
+  logic [2:0]  fold_index;
+  logic [19:0] selected [5];
   logic [19:0] candidate [5];
+  logic [2:0]  candidate_group;
+
   logic        take_first_right;
   logic        take_last_right;
-
   logic [19:0] first_pair;
   logic        first_pair_index;
   logic [19:0] middle;
   logic [19:0] last_pair;
   logic        last_pair_index;
+  logic [2:0]  pair_group;
 
   logic        take_middle;
   logic [19:0] first_triple;
   logic [1:0]  first_triple_index;
   logic [19:0] second_pair;
   logic        second_pair_index;
+  logic [2:0]  triple_group;
 
   logic        take_second;
   logic [19:0] group_minimum;
   logic [2:0]  group_position;
+  logic [2:0]  group_index;
 
   logic        replace;
   logic [19:0] running_minimum;
@@ -62,60 +68,66 @@ module sad_search (
   // Stage valids
   always_ff @(posedge clk) begin
     if (rst) begin
-      pair_valid     <= 1'b0;
-      triple_valid   <= 1'b0;
-      group_valid    <= 1'b0;
-      pair_finish    <= 1'b0;
-      triple_finish  <= 1'b0;
-      group_finish   <= 1'b0;
-      minimum_finish <= 1'b0;
-      match_valid    <= 1'b0;
+      candidate_valid  <= 1'b0;
+      pair_valid       <= 1'b0;
+      triple_valid     <= 1'b0;
+      group_valid      <= 1'b0;
+      candidate_finish <= 1'b0;
+      pair_finish      <= 1'b0;
+      triple_finish    <= 1'b0;
+      group_finish     <= 1'b0;
+      minimum_finish   <= 1'b0;
+      match_valid      <= 1'b0;
     end else begin
-      pair_valid     <= fold;
-      triple_valid   <= pair_valid;
-      group_valid    <= triple_valid;
-      pair_finish    <= finish;
-      triple_finish  <= pair_finish;
-      group_finish   <= triple_finish;
-      minimum_finish <= group_finish;
-      match_valid    <= minimum_finish;
+      candidate_valid  <= fold;
+      pair_valid       <= candidate_valid;
+      triple_valid     <= pair_valid;
+      group_valid      <= triple_valid;
+      candidate_finish <= finish;
+      pair_finish      <= candidate_finish;
+      triple_finish    <= pair_finish;
+      group_finish     <= triple_finish;
+      minimum_finish   <= group_finish;
+      match_valid      <= minimum_finish;
     end
   end
 
-  // Pair minima of the group
+  // Take the folded group
   always_comb begin
+    fold_index = '0;
+    for (int g = 1; g < 5; g++) begin
+      if (fold_select[g]) begin
+        fold_index = 3'(g);
+      end
+    end
+
     for (int x = 0; x < 5; x++) begin
-      candidate[x] = '0;
+      selected[x] = '0;
       for (int g = 0; g < 5; g++) begin
-        candidate[x] = candidate[x] | (sad[5*g + x] & {20{fold_group == 3'(g)}});
+        selected[x] = selected[x] | (sad[5*g + x] & {20{fold_select[g]}});
       end
     end
   end
 
-  assign take_first_right = candidate[1] < candidate[0];
-  assign take_last_right  = candidate[4] < candidate[3];
-
-  clock_gate u_pair_gate (
+  clock_gate u_candidate_gate (
     .clk     (clk),
     .enable  (fold),
     .rst     (rst),
     .test_en (test_en),
-    .gclk    (pair_clk)
+    .gclk    (candidate_clk)
   );
 
-  always_ff @(posedge pair_clk) begin
-    first_pair       <= take_first_right ? candidate[1] : candidate[0];
-    first_pair_index <= take_first_right;
-    middle           <= candidate[2];
-    last_pair        <= take_last_right ? candidate[4] : candidate[3];
-    last_pair_index  <= take_last_right;
-    pair_group       <= fold_group;
+  always_ff @(posedge candidate_clk) begin
+    for (int x = 0; x < 5; x++) begin
+      candidate[x] <= selected[x];
+    end
+    candidate_group <= fold_index;
   end
 
   // Keep SAD(0,0) for the tie rule
   clock_gate u_center_gate (
     .clk     (clk),
-    .enable  (fold && fold_group == 3'd2),
+    .enable  (fold && fold_select[2]),
     .rst     (rst),
     .test_en (test_en),
     .gclk    (center_clk)
@@ -127,6 +139,27 @@ module sad_search (
     end else begin
       center_sad <= sad[NO_MOTION];
     end
+  end
+
+  // Pair minima
+  assign take_first_right = candidate[1] < candidate[0];
+  assign take_last_right  = candidate[4] < candidate[3];
+
+  clock_gate u_pair_gate (
+    .clk     (clk),
+    .enable  (candidate_valid),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    first_pair       <= take_first_right ? candidate[1] : candidate[0];
+    first_pair_index <= take_first_right;
+    middle           <= candidate[2];
+    last_pair        <= take_last_right ? candidate[4] : candidate[3];
+    last_pair_index  <= take_last_right;
+    pair_group       <= candidate_group;
   end
 
   // Minimum of the first three
@@ -205,7 +238,7 @@ module sad_search (
     end
   end
 
-  assign busy = pair_valid | triple_valid | group_valid
-              | pair_finish | triple_finish | group_finish | minimum_finish;
+  assign busy = candidate_valid | pair_valid | triple_valid | group_valid
+              | candidate_finish | pair_finish | triple_finish | group_finish | minimum_finish;
 
 endmodule

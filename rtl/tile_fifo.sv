@@ -1,40 +1,40 @@
 // Tile stream output FIFO
 
 module tile_fifo (
-  input  logic            clk,
-  input  logic            rst,
-  input  logic            test_en,
-  input  logic            push,
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             test_en,
+  input  logic             push,
   input  logic [1:0][77:0] push_data,
-  input  logic            pop,
-  output logic [77:0]     pop_data,
-  output logic            empty
+  input  logic             pop,
+  output logic [77:0]      pop_data,
+  output logic             empty
 );
 
   // Eight slots of two beats, written a slot at a time and read a beat at a time
-  logic [7:0][1:0][77:0] slots;
-  logic [2:0]            write_slot;
-  logic [3:0]            read_beat;
-  logic [4:0]            count;
+  wire [15:0][77:0] beats;
+  logic [2:0]       write_slot;
+  logic [3:0]       read_beat;
+  logic [4:0]       count;
 
   for (genvar i = 0; i < 8; i++) begin : g_slot
-    logic slot_gclk;
+    logic             slot_gclk;
+    logic [1:0][77:0] slot;
 
     clock_gate u_slot_gate (
       .clk     (clk),
-      .enable  (push & (write_slot == i)),
+      .enable  (push & (write_slot == 3'(i))),
       .rst     (rst),
       .test_en (test_en),
       .gclk    (slot_gclk)
     );
 
-    logic [1:0][77:0] beats;
-
     always_ff @(posedge slot_gclk) begin
-      beats <= push_data;
+      slot <= push_data;
     end
 
-    assign slots[i] = beats;
+    assign beats[2 * i] = slot[0];
+    assign beats[2 * i + 1] = slot[1];
   end
 
   always_ff @(posedge clk) begin
@@ -53,14 +53,17 @@ module tile_fifo (
     end
   end
 
-  assign pop_data = slots[read_beat[3:1]][read_beat[0]];
+  assign pop_data = beats[read_beat];
   assign empty = count == 5'd0;
 
   // Checks
-  no_overflow : assert property (@(posedge clk) disable iff (rst)
-    push |-> count <= 5'd14 + 5'(pop));
-
-  no_underflow : assert property (@(posedge clk) disable iff (rst)
-    pop |-> ~empty);
+  always @(posedge clk) begin
+    if (~rst & push) begin
+      assert (count <= 5'd14 + 5'(pop));
+    end
+    if (~rst & pop) begin
+      assert (~empty);
+    end
+  end
 
 endmodule

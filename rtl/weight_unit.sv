@@ -98,6 +98,8 @@ module weight_unit (
   end
 
   // Split the 20x16 product over the gain bytes
+  assign low_full = match_sad * noise_gain[7:0];
+
   clock_gate u_product_gate (
     .clk     (clk),
     .enable  (match_valid),
@@ -105,8 +107,6 @@ module weight_unit (
     .test_en (test_en),
     .gclk    (product_clk)
   );
-
-  assign low_full = match_sad * noise_gain[7:0];
 
   always_ff @(posedge product_clk) begin
     low_product  <= low_full[27:8];
