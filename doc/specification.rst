@@ -195,14 +195,16 @@ descriptors and buffer flags rather than a fixed timetable, so a stalled
 stream only delays the schedule.
 
 Luma row ``w`` is complete when raw row ``2w+1`` has arrived, about cycle
-``8w + 9`` of the slot. The work of window row ``w`` is every reference row
-``r = w - 2 - dy`` with ``0 <= r <= 15``, crossed with the five values of
-``dx``. Items are taken in order of rising ``r``, then rising ``dx``, and every
-lane takes the next item in each sub-cycle, so at five lanes each lane keeps
-one ``dx`` and all lanes share one reference row. The table gives, for each
-lane count, the sub-cycles of the busiest rows, the largest backlog against
-the 8-cycle row interval, and the cycle of slot ``k+1`` at which the last item
-of window ``k`` is issued.
+``8w + 9`` of the slot. The work of window row ``w`` is laid out as 25 item
+positions, five for each reference row ``r = w - 4`` to ``w`` in rising order,
+one for each ``dx`` in rising order. A position holds an item when
+``0 <= r <= 15``. Sub-cycle ``s`` takes positions ``s * SAD_LANES`` to
+``(s + 1) * SAD_LANES - 1``, one a lane, and a sub-cycle with no item is
+skipped. Each SAD register is therefore fed by one lane, and at five lanes each
+lane keeps one ``dx`` and all lanes share one reference row. The table gives,
+for each lane count, the sub-cycles of rows 0 to 4, the largest backlog
+against the 8-cycle row interval, and the cycle of slot ``k+1`` at which the
+last item of window ``k`` is issued.
 
 .. list-table::
    :header-rows: 1
@@ -212,11 +214,11 @@ of window ``k`` is issued.
      - largest backlog
      - last item issued
    * - 3
-     - 2, 4, 5, 7, 9
+     - 3, 4, 6, 8, 9
      - 12 cycles
      - 7
    * - 4
-     - 2, 3, 4, 5, 7
+     - 2, 4, 5, 6, 7
      - 0
      - 3
    * - 5
@@ -224,15 +226,15 @@ of window ``k`` is issued.
      - 0
      - 2
    * - 6
-     - 1, 2, 3, 4, 5
+     - 2, 3, 4, 5, 5
      - 0
      - 2
    * - 7
-     - 1, 2, 3, 3, 4
+     - 2, 2, 3, 4, 4
      - 0
      - 2
    * - 8
-     - 1, 2, 2, 3, 4
+     - 2, 3, 3, 4, 4
      - 0
      - 2
    * - 9
@@ -240,7 +242,7 @@ of window ``k`` is issued.
      - 0
      - 2
    * - 10
-     - 1, 1, 2, 2, 3
+     - 1, 2, 2, 3, 3
      - 0
      - 2
 
