@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Testbench case generator"""
 
+import argparse
 import sys
 from pathlib import Path
 
@@ -548,6 +549,10 @@ def backpressure():
 
 
 def main():
+    global CASES_DIR
+    parser = argparse.ArgumentParser(description="Write the bench cases from the reference model")
+    parser.add_argument("--out", type=Path, default=CASES_DIR, help="folder for the cases")
+    CASES_DIR = parser.parse_args().out
     CASES_DIR.mkdir(parents=True, exist_ok=True)
     print(f"gen_cases: writing {CASES_DIR}")
     for generate in (workload, idle, half_rate, single, single_bp, framing, config, clk_reset,

@@ -1,0 +1,130 @@
+# Dianthus build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place images ci-flow early check-floorplan clean-flow FORCE
+
+# Tools and kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+THREADS ?= 8
+
+# Design
+RTL_DIR ?= rtl
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+SAD_LANES ?= $(shell sed -n 's/.*parameter int SAD_LANES *= *\([0-9]*\).*/\1/p' $(RTL_DIR)/dianthus.sv | head -n 1)
+CLOCK_PERIOD_PS = 1000
+
+# Build folders
+FLOW_DIR ?= build/flow
+LOG_DIR = $(FLOW_DIR)/logs
+REPORT_DIR = $(FLOW_DIR)/reports
+STAMP_DIR = $(FLOW_DIR)/stamps
+
+export PLATFORM_DIR THREADS SAD_LANES CLOCK_PERIOD_PS FLOW_DIR
+export NETLIST = $(FLOW_DIR)/1_synth.v
+export FLOORPLAN_DB = $(FLOW_DIR)/2_floorplan.odb
+export PLACE_DB = $(FLOW_DIR)/3_place.odb
+export SDC = flow/constraints/func.sdc
+
+# Content stamps
+# A stage runs again when the content of its inputs or its settings change, not their dates. Its stamp holds a
+# hash of both and is rewritten only when the hash differs.
+stamp = mkdir -p $(STAMP_DIR) && { cat $(2) && echo '$(3)'; } | sha256sum > $(1).new && \
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+# Stage runner
+# Each stage logs to its own file, shows its progress lines and prints its run time.
+PROGRESS = /^(flow|floorplan|macros|scan|checks|report|synth report):/p
+run_stage = mkdir -p $(LOG_DIR) $(REPORT_DIR) && start=$$(date +%s) && echo "flow: $(1) started" && \
+	{ $(2) 2>&1 | tee $(LOG_DIR)/$(1).log | sed -nE '$(PROGRESS)' || \
+	{ tail -n 30 $(LOG_DIR)/$(1).log; echo "flow: $(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; }; } && \
+	echo "flow: $(1) done in $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/times.txt
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/synth_report.py
+synth: $(NETLIST)
+$(STAMP_DIR)/synth: FORCE
+	@test -f $(RTL_DIR)/dianthus.sv || { echo "flow: $(RTL_DIR)/dianthus.sv is missing"; exit 1; }
+	@$(call stamp,$@,$(SYNTH_INPUTS),SAD_LANES=$(SAD_LANES) PERIOD=$(CLOCK_PERIOD_PS) RTL=$(RTL_FILES))
+$(NETLIST): $(STAMP_DIR)/synth
+	@echo "flow: synthesis with SAD_LANES=$(SAD_LANES)"
+	@$(call run_stage,1_synth,RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
+	@$(PYTHON) flow/synth_report.py
+
+# Floorplan, scan swap and power grid
+FLOORPLAN_INPUTS = $(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl \
+	flow/pdn.tcl flow/checks.tcl
+floorplan: $(FLOORPLAN_DB)
+$(STAMP_DIR)/floorplan: $(NETLIST) FORCE
+	@$(call stamp,$@,$(FLOORPLAN_INPUTS),)
+$(FLOORPLAN_DB): $(STAMP_DIR)/floorplan $(NETLIST)
+	@$(call run_stage,2_floorplan,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/floorplan.tcl)
+
+# Placement
+# FLOW_EFFORT=full places timing driven and repairs setup; quick does neither, for continuous integration.
+FLOW_EFFORT ?= full
+export FLOW_EFFORT
+PLACE_INPUTS = $(FLOORPLAN_DB) flow/setup.tcl flow/place.tcl flow/checks.tcl $(SDC)
+place: $(REPORT_DIR)/3_place_summary.txt images
+$(STAMP_DIR)/place: $(FLOORPLAN_DB) FORCE
+	@$(call stamp,$@,$(PLACE_INPUTS),EFFORT=$(FLOW_EFFORT))
+$(PLACE_DB): $(STAMP_DIR)/place $(FLOORPLAN_DB)
+	@$(call run_stage,3_place,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/place.tcl)
+
+# Placement reports
+$(REPORT_DIR)/3_place_summary.txt: $(PLACE_DB) flow/report.tcl
+	@$(call run_stage,3_place_report,REPORT_DB=$(PLACE_DB) REPORT_STAGE=3_place \
+		$(OPENROAD) -no_init -threads $(THREADS) -exit flow/report.tcl)
+
+# Layout pictures
+IMAGES = $(REPORT_DIR)/3_place_layout.png $(REPORT_DIR)/3_place_congestion.png
+images: $(IMAGES)
+$(IMAGES) &: $(PLACE_DB) flow/images.tcl
+	@$(call run_stage,3_place_images,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/images.tcl)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACE_DB)
+	@$(OPENROAD) -python -exit flow/check_floorplan.py $(PLACE_DB) $(FLOORPLAN_DB) 2>&1 | sed -nE '/^(PASS|FAIL|INFO|check):|^(PASS|FAIL|INFO)  |Error|Traceback/,$$p' 
+
+# Continuous integration: the flow through placement with its checks, at quick effort
+ci-flow:
+	@$(MAKE) --no-print-directory FLOW_EFFORT=quick $(REPORT_DIR)/3_place_summary.txt check-floorplan
+
+# Constraints and taps by the sign-off command
+early: $(PLACE_DB)
+	signoff run signoff/dianthus.toml --early $(PLACE_DB) --out $(FLOW_DIR)/early
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# Continuous integration
+# The test command of the README. Each step prints its progress and stops the run on a failure.
+CI_DIR = build/ci
+PYTHON_TEST ?= python3
+.PHONY: ci ci-tests ci-cases ci-signoff ci-four-state
+ci: ci-tests ci-cases ci-signoff ci-four-state
+	@$(MAKE) --no-print-directory FLOW_EFFORT=quick ci-flow early
+	@echo "ci: all steps passed"
+
+ci-tests:
+	@echo "ci: model tests and tests of the project's checks"
+	$(PYTHON_TEST) -m pytest -q tests
+
+# Regenerate the cases into a scratch folder and compare with the committed ones.
+ci-cases:
+	@echo "ci: generated cases against their generator"
+	rm -rf $(CI_DIR)/cases && mkdir -p $(CI_DIR)
+	$(PYTHON_TEST) tests/gen_cases.py --out $(CI_DIR)/cases
+	diff -r $(CI_DIR)/cases tests/cases
+
+ci-signoff:
+	@echo "ci: signoff lock, design, bench, mutants, coverage"
+	signoff run signoff/dianthus.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/signoff
+
+ci-four-state:
+	@echo "ci: four-state simulation in Icarus"
+	$(PYTHON_TEST) scripts/four_state_sim.py --work $(CI_DIR)/four_state
