@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place images ci-flow early check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place images ci-flow early check-floorplan check-floorplan-fails clean-flow FORCE
 
 # Tools and kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -90,9 +90,19 @@ $(IMAGES) &: $(PLACE_DB) flow/images.tcl
 check-floorplan: $(PLACE_DB)
 	@$(OPENROAD) -python -exit flow/check_floorplan.py $(PLACE_DB) $(FLOORPLAN_DB) 2>&1 | sed -nE '/^(PASS|FAIL|INFO|check):|^(PASS|FAIL|INFO)  |Error|Traceback/,$$p' 
 
+# The floorplan check must fail on a layout with a turned macro
+BAD_DB = $(FLOW_DIR)/bad/3_place_bad.odb
+check-floorplan-fails: $(PLACE_DB)
+	@mkdir -p $(dir $(BAD_DB))
+	@$(OPENROAD) -python -exit flow/make_bad_layout.py $(PLACE_DB) $(BAD_DB) 2>&1 | grep '^bad layout:'
+	@if $(OPENROAD) -python -exit flow/check_floorplan.py $(BAD_DB) $(FLOORPLAN_DB) > $(dir $(BAD_DB))check.log 2>&1; then \
+		echo "check: the bad layout passed the floorplan check"; exit 1; fi
+	@grep -E '^FAIL  u_ref_raw orientation' $(dir $(BAD_DB))check.log
+	@echo "check: the floorplan check fails on the bad layout, as it must"
+
 # Continuous integration: the flow through placement with its checks, at quick effort
 ci-flow:
-	@$(MAKE) --no-print-directory FLOW_EFFORT=quick $(REPORT_DIR)/3_place_summary.txt check-floorplan
+	@$(MAKE) --no-print-directory FLOW_EFFORT=quick $(REPORT_DIR)/3_place_summary.txt check-floorplan check-floorplan-fails
 
 # Constraints and taps by the sign-off command
 early: $(PLACE_DB)

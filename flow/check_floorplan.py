@@ -253,6 +253,20 @@ def check_pins(block):
            f"clk at {boxes[0].x1:.2f}, {boxes[0].y1:.2f}" if boxes else "clk has no pin")
 
 
+def buffered_from(net, port, levels=200):
+    """True when net is the port's net or is driven from it through buffers only."""
+    for _ in range(levels):
+        if net is None:
+            return False
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            return False
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return False
+
+
 def check_scan(block):
     """Every flip-flop a scan flip-flop, with its enable on scan_en and its scan input driven."""
     scan_enable = block.findBTerm("scan_en")
@@ -270,7 +284,7 @@ def check_scan(block):
         scan += 1
         enable = inst.findITerm("SE").getNet()
         shift_input = inst.findITerm("SI").getNet()
-        if enable is None or enable_net is None or enable.getName() != enable_net.getName() or shift_input is None:
+        if enable_net is None or not buffered_from(enable, "scan_en") or shift_input is None:
             loose.append(inst.getName())
             continue
         drivers = [iterm.getInst().getMaster().getName() for iterm in shift_input.getITerms() if iterm.isOutputSignal()]

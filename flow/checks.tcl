@@ -9,24 +9,32 @@ proc check_constraints {} {
   check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -multiple_clock -no_clock -loops \
     -generated_clocks
   set report [sta::redirect_string_end]
-  set failures {}
+
+  # Group the listed objects under their warnings
+  set warnings {}
   set heading ""
   foreach line [split $report \n] {
     if {[regexp {^Warning: (.*)$} $line -> heading]} {
-      continue
+      dict set warnings $heading {}
+    } elseif {[string trim $line] ne "" && $heading ne ""} {
+      dict lappend warnings $heading [string trim $line]
     }
-    set name [string trim $line]
-    if {$name eq ""} {
-      continue
+  }
+
+  # Excuse only endpoints bounded by a set_max_delay
+  set failures {}
+  dict for {heading names} $warnings {
+    set unexcused [lmap name $names {
+      if {[string match "*unconstrained endpoints*" $heading] && [bounded_by_max_delay $name]} continue
+      set name
+    }]
+    if {[llength $names] == 0 || [llength $unexcused] > 0} {
+      lappend failures "$heading [lrange $unexcused 0 9]"
     }
-    if {[string match "*unconstrained endpoints*" $heading] && [bounded_by_max_delay $name]} {
-      continue
-    }
-    lappend failures "$heading $name"
   }
   if {[llength $failures] > 0} {
     puts [join $failures \n]
-    error "checks: the constraints leave [llength $failures] paths or ports unchecked"
+    error "checks: the constraints leave paths or ports unchecked"
   }
   puts "checks: every endpoint and port is constrained"
 }

@@ -1,9 +1,4 @@
 # Pin placement
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-set die_top [expr {[$die yMax] / double($dbu)}]
-set die_right [expr {[$die xMax] / double($dbu)}]
 
 # Bus bits in order
 proc bus {name width} {

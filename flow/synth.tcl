@@ -41,9 +41,11 @@ splitnets
 yosys rename -wire {t:$_*DFF*}
 
 # Map flip-flops to cells that have a scan twin
-# DFFHQNx1 to DFFHQNx3 become SDFHx1 to SDFHx3 at the scan swap; DFFHQx4 has no such twin.
-set flop_dont_use {-dont_use DFFHQx4_* -dont_use DFFLQ* -dont_use DFFASRHQN* -dont_use SDF* -dont_use ICG* -dont_use DHL* -dont_use DLL*}
-dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFFE_PP_} 01
+# DFFHQx4 has no scan twin, so only DFFHQN cells are left, and the scan swap later turns each into its SDFH twin.
+set flop_dont_use {}
+foreach cell {DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*} {
+  lappend flop_dont_use -dont_use $cell
+}
 dfflibmap -liberty $flop_lib {*}$flop_dont_use
 opt -purge
 
@@ -56,8 +58,8 @@ puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $handle "set_load 3.898"
 close $handle
 
-# Make SLVT dear
-# ABC sees the three flavours at one area and would draw SLVT almost anywhere. It maps from copies of the SLVT
+# Raise the SLVT areas
+# ABC sees the three flavours at one area and would take SLVT almost anywhere. It maps from copies of the SLVT
 # views whose areas are raised by half, so that it takes SLVT only where a path needs the speed.
 set slvt_area_scale 1.5
 set abc_libs {}
