@@ -120,8 +120,8 @@ the handshake were written down in full.
      - medium
      - The core half is reset by presetn through its own two-flop
        synchronizer in the clk domain.
-     - bench runs pclk_reset and clk_reset; four-state simulation (not yet
-       run)
+     - bench runs pclk_reset and clk_reset; the four-state simulation of
+       scripts/four_state_sim.py
 
 Checked and found sound by the review: the widths of S, N, SAD and the pair
 weight; the pair-to-entry and bank mapping and the eight-cycle reuse against a

@@ -451,8 +451,9 @@ with scan flops and the macros fill 54% of it:
 
    core side = sqrt((cell area + 8,449 um2) / 0.54)
 
-With about 8,000 um2 of cells this is 175 um. The sizing record in ``runs/``
-gives the measured cell area and the side used.
+With about 8,000 um2 of cells this is 175 um. At three lanes the cells with
+scan flip-flops take about 8,800 um2, so the core is 178.7 um on a side (run
+place-2 in ``runs/``).
 
 .. code-block:: text
 

@@ -80,7 +80,7 @@ placement figures are before the clock tree, with ideal clocks.
 
 You need the machine's `signoff` command, which is the project's sign-off, and
 the tools it drives: Yosys with read_slang, OpenROAD, Verilator, Icarus
-Verilog, KLayout and Python 3 with numpy and pytest, plus the ASAP7 platform of
+Verilog and Python 3 with numpy and pytest, plus the ASAP7 platform of
 the OpenROAD flow scripts at `$FLOW_HOME/platforms/asap7`.
 
 ## Test command
