@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place images ci-flow early check-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: synth floorplan place images ci-flow early check-floorplan check-floorplan-fails check-flow-fails clean-flow FORCE
 
 # Tools and kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -100,9 +100,16 @@ check-floorplan-fails: $(PLACE_DB)
 	@grep -E '^FAIL  u_ref_raw orientation' $(dir $(BAD_DB))check.log
 	@echo "check: the floorplan check fails on the bad layout, as it must"
 
+# The flow's checks must stop on a constraint that matches nothing, an input without a delay and an
+# unconnected supply pin
+check-flow-fails: $(FLOORPLAN_DB)
+	@mkdir -p $(LOG_DIR)
+	@$(OPENROAD) -no_init -threads $(THREADS) -exit flow/test_checks.tcl 2>&1 | tee $(LOG_DIR)/flow_checks_bad.log | \
+		grep '^test:'
+
 # Continuous integration: the flow through placement with its checks, at quick effort
 ci-flow:
-	@$(MAKE) --no-print-directory FLOW_EFFORT=quick $(REPORT_DIR)/3_place_summary.txt check-floorplan check-floorplan-fails
+	@$(MAKE) --no-print-directory FLOW_EFFORT=quick $(REPORT_DIR)/3_place_summary.txt check-floorplan check-floorplan-fails check-flow-fails
 
 # Constraints and taps by the sign-off command
 early: $(PLACE_DB)
