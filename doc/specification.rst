@@ -473,8 +473,11 @@ place-2 in ``runs/``).
 
 Every macro has all its pins on one vertical edge on M4 and blocks M1 to M4,
 so with R0 (pins west) or MY (pins east) it faces a neighbour only across a
-vertical channel. The positions below are for a 175 um core and are scaled
-with it; the floorplan script finds each macro by its instance name.
+vertical channel. The positions below are for a 175 um core. The floorplan
+script finds each macro by its instance name and keeps the channels and edge
+distances as drawn, so on a larger core the positions shift with the edges.
+The luma store stands flush with the west edge, because 5 um from it would
+break the rule below.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +487,7 @@ with it; the floorplan script finds each macro by its instance name.
      - orientation
      - pins face
    * - u_luma_store
-     - 5, 128
+     - 0, 128, flush with the west edge
      - MY
      - the luma channel and the lane operand registers
    * - u_ref_luma
@@ -539,7 +542,8 @@ pins, 1.1 um apart at most along 175 um on M4 and M6.
 
 Signals route on M1 to M7 and may cross macros above M4. The power grid has
 M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that form the block's
-supply pins. The static drop is held to 2% of the supply on each rail,
+supply pins. M6 and M8 both run east to west, so narrow M7 straps (0.544 um on a
+20 um pitch) join them. The static drop is held to 2% of the supply on each rail,
 counting 1.5 mW for each 256x128 or 64x256 macro and 1.0 mW for each 128x64.
 
 Clock tree
