@@ -16,8 +16,9 @@ tree, routing, GDS and the full sign-off run are still to come.
 
 ## Targets and results
 
-Figures are from commit c6462a9 and the runs named, on this machine. The
-placement figures are before the clock tree, with ideal clocks.
+The placement figures are from run place-2 (commit c6462a9), before the clock
+tree and with ideal clocks. The bench, mutant and coverage figures are from the
+CI run of commit fc54c25; the RTL and bench are the same in both commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
