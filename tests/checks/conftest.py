@@ -1,4 +1,4 @@
-# Shared helpers for the check script tests
+# Common fixtures for the check script tests
 
 import subprocess
 import sys
