@@ -54,3 +54,14 @@ area of the placed design.
      - 65,180
      - 9,208
      - place-2.rst
+   * - ci-1
+     - fc54c25
+     - placement, quick effort (CI)
+     - -171.8
+     - -5,528.8
+     - -140.8
+     - not run
+     - not run
+     -
+     -
+     - ci-1.rst
