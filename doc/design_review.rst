@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and
-worked concrete cases through it. Each finding below has a failing case, a
+Each finding of the plan's review is listed below with its failing case, a
 severity, the fix taken into the specification, and the test or run that
-covers it. Findings R-12 and R-13 were found later, when the framing rules and
+covers it. Findings R-12 and R-13 came up later, when the framing rules and
 the handshake were written down in full.
 
 .. list-table::

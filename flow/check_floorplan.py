@@ -2,6 +2,7 @@
 
 import fnmatch
 import os
+import re
 import sys
 
 import odb
@@ -18,6 +19,8 @@ BACK_GAP = (4.0, 4.5)
 PLAN_SIDE = 175.0
 PLAN_TOLERANCE = 8.0
 CLOCK_CORNER = 10.0
+CHAINS = 9
+CHAIN_DOMAINS = {"clk": 8, "pclk": 1}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_LAYERS = ["M8", "M9"]
 
@@ -274,7 +277,6 @@ def check_scan(block):
     plain = []
     loose = []
     scan = 0
-    heads = 0
     for inst in block.getInsts():
         master = inst.getMaster().getName()
         if master.startswith(("DFF", "DHL", "DLL")):
@@ -286,12 +288,106 @@ def check_scan(block):
         shift_input = inst.findITerm("SI").getNet()
         if enable_net is None or not buffered_from(enable, "scan_en") or shift_input is None:
             loose.append(inst.getName())
-            continue
-        drivers = [iterm.getInst().getMaster().getName() for iterm in shift_input.getITerms() if iterm.isOutputSignal()]
-        heads += any(driver.startswith("TIE") for driver in drivers) or bool(shift_input.getBTerms())
     report(scan > 0 and not plain, "scan flip-flops", f"{scan} scan flip-flops, {len(plain)} without a twin")
     report(not loose, "scan enable and input", f"{len(loose)} scan flip-flops with SE off scan_en or SI open")
-    note("chains", f"{heads} chain heads; stitching by placement is still to come")
+    return scan
+
+
+def is_repeater(inst):
+    """Buffers and hold cells that the flow may put on a scan link."""
+    return inst.getMaster().getName().startswith(("BUF", "HB"))
+
+
+def shift_loads(net, limit=64):
+    """Scan inputs and scan-out ports that a net reaches through buffers only."""
+    inputs = []
+    ports = []
+    pending = [net]
+    while pending and limit > 0:
+        limit -= 1
+        current = pending.pop()
+        ports += [bterm.getName().replace("\\", "") for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in current.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            if iterm.getMTerm().getName() == "SI" and inst.getMaster().getName().startswith("SDF"):
+                inputs.append(inst)
+            elif is_repeater(inst):
+                output = inst.findITerm("Y")
+                if output is not None and output.getNet() is not None:
+                    pending.append(output.getNet())
+    return inputs, ports
+
+
+def clock_port(inst):
+    """The clock port that reaches a register through clock gates and buffers."""
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(200):
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        driver = drivers[0].getInst()
+        source = driver.findITerm("CLK") or driver.findITerm("A")
+        net = source.getNet() if source else None
+    return None
+
+
+def first_stage_partner(name):
+    """The second stage that must follow a synchronizer's first stage in its chain, or None."""
+    match = re.search(r"(sync_stage1|\.stage1)\$", name)
+    if not match:
+        return None
+    return name[:match.start(1)] + match.group(1).replace("stage1", "stage2") + name[match.end(1):]
+
+
+def check_chains(block, scan):
+    """Nine chains from scan_in to scan_out, balanced in each clock domain, covering every scan flip-flop."""
+    chains = []
+    seen = set()
+    faults = []
+    for index in range(CHAINS):
+        head = block.findBTerm(f"scan_in\\[{index}\\]")
+        tail = f"scan_out[{index}]"
+        inputs, ports = shift_loads(head.getNet()) if head and head.getNet() else ([], [])
+        flops = []
+        while len(inputs) == 1 and not ports:
+            flop = inputs[0]
+            if flop.getName() in seen:
+                faults.append(f"chain {index} loops at {flop.getName()}")
+                break
+            seen.add(flop.getName())
+            flops.append(flop)
+            inputs, ports = shift_loads(flop.findITerm("QN").getNet())
+        if inputs or ports != [tail]:
+            faults.append(f"chain {index} ends at {ports or [inst.getName() for inst in inputs] or 'nothing'}"
+                          f" after {len(flops)} flip-flops")
+        chains.append(flops)
+    domains = {}
+    for index, flops in enumerate(chains):
+        clocks = {clock_port(flop) for flop in flops}
+        if len(clocks) != 1:
+            faults.append(f"chain {index} has clocks {sorted(map(str, clocks))}")
+            continue
+        domains.setdefault(clocks.pop(), []).append(len(flops))
+        for position, flop in enumerate(flops):
+            partner = first_stage_partner(flop.getName())
+            following = flops[position + 1].getName() if position + 1 < len(flops) else f"scan_out[{index}]"
+            if partner is not None and following != partner:
+                faults.append(f"chain {index} goes from the synchronizer stage {flop.getName()} to {following}")
+    for fault in faults[:10]:
+        note("chain fault", fault)
+    report(not faults and len(seen) == scan, "scan chains",
+           f"{len(chains)} chains over {len(seen)} of {scan} scan flip-flops, {len(faults)} faults")
+    counts = {clock: len(lengths) for clock, lengths in domains.items()}
+    report(counts == CHAIN_DOMAINS, "chains by clock", f"{counts or 'none traced'}")
+    spread = {clock: max(lengths) - min(lengths) for clock, lengths in domains.items()}
+    report(bool(spread) and max(spread.values()) <= 1, "chain balance",
+           ", ".join(f"{clock} lengths {min(domains[clock])} to {max(domains[clock])}" for clock in domains) or "none")
 
 
 def check_layers(block, settings):
@@ -336,7 +432,8 @@ def main():
     check_channels(block, macros)
     check_keepouts(block, macros)
     check_pins(block)
-    check_scan(block)
+    scan = check_scan(block)
+    check_chains(block, scan)
     check_layers(block, floorplan_block if design.endswith(".def") else block)
     print(f"check: {failures} failed", flush=True)
     sys.exit(1 if failures else 0)

@@ -16,4 +16,10 @@ macro.setPlacementStatus("PLACED")
 macro.setOrient("MY")
 print(f"bad layout: {macro.getName()} turned to MY")
 
+# Shift the core reset synchronizer's second stage from its own output, so that its chain breaks there
+flop = block.findInst("u_rst_core.stage2$_DFF_P_")
+flop.findITerm("SI").disconnect()
+flop.findITerm("SI").connect(flop.findITerm("QN").getNet())
+print(f"bad layout: {flop.getName()} shifts from its own output")
+
 odb.write_db(database, target)

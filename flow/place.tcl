@@ -34,6 +34,10 @@ if {$full_effort} {
 }
 progress "global placement done"
 
+# Scan chains by location
+source $script_dir/scan_stitch.tcl
+progress "scan chains stitched"
+
 # Electrical repair with the test ports free
 # The resizer leaves a net under case analysis alone, which would leave scan_en one unbuffered net across the
 # block.

@@ -2,60 +2,25 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Clock root of a register
-# Follow the clock pin back through clock gates and buffers to the port that drives it.
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver $term
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
 # Scan enable net
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Flip-flops in name order
+# Flip-flops
 set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^DFFHQNx[123]_ASAP7_75t_} [[$inst getMaster] getName]]} {
-    lappend flops [list [$inst getName] $inst]
+    lappend flops $inst
   }
 }
 
 # Swap each flip-flop for its scan twin
 set swapped 0
-set chains [dict create]
-foreach entry [lsort -index 0 $flops] {
-  lassign $entry name inst
+foreach inst $flops {
   regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> strength flavour
+  set name [$inst getName]
   set twin [$db findMaster SDFHx${strength}_ASAP7_75t_$flavour]
   if {$twin eq "NULL"} {
     error "scan: no scan twin for $name"
-  }
-  set root [clock_root [$inst findITerm CLK]]
-  if {$root eq ""} {
-    error "scan: $name has no clock port"
   }
 
   # Rebuild the instance on the twin, since the masters' pins differ
@@ -71,29 +36,16 @@ foreach entry [lsort -index 0 $flops] {
     }
   }
   [$flop findITerm SE] connect $scan_enable
-  dict lappend chains $root $flop
-  incr swapped
-}
 
-# Link scan inputs
-# Until the chains are stitched by placement, each flip-flop shifts from the one before it in name order within
-# its clock domain, and the first one of a domain from a tie cell.
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
-dict for {root flops} $chains {
-  set tie [odb::dbInst_create $block $tie_master scan_tie_$root]
-  set tie_net [odb::dbNet_create $block scan_tie_$root]
-  [$tie findITerm L] connect $tie_net
-  set previous $tie_net
-  foreach flop $flops {
-    [$flop findITerm SI] connect $previous
-    set previous [[$flop findITerm QN] getNet]
-    if {$previous eq "NULL"} {
-      set name [$flop getName]
-      set previous [odb::dbNet_create $block scan_link_[regsub -all {[^A-Za-z0-9_]} $name _]]
-      [$flop findITerm QN] connect $previous
-    }
+  # Hold the scan input on the flop's own output until the stitch
+  # The chains are stitched by location after global placement. Until then each scan input takes its own flop's
+  # output, which keeps every endpoint driven and constrained without pulling flops together in name order.
+  set output [$flop findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create $block scan_link_[regsub -all {[^A-Za-z0-9_]} $name _]]
   }
-  puts "scan: [llength $flops] flip-flops on $root"
+  [$flop findITerm SI] connect [$output getNet]
+  incr swapped
 }
 
 # Refuse flip-flops without a twin

@@ -92,6 +92,54 @@ load_ff = 10
 name = "test_mode"
 driver = "BUFx2_ASAP7_75t_R"
 
+# Clock-domain crossings and asynchronous resets
+
+# APB request into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req"]
+reason = "The bridge raises the four-phase request on pclk and holds it until the acknowledge. The core samples it through the two-flop synchronizer u_regs.u_req_sync."
+
+# Acknowledge back to the bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack"]
+reason = "The core half raises the acknowledge on clk and holds it until the request falls. The bridge samples it through the two-flop synchronizer u_bridge.u_ack_sync."
+
+# Interrupt to apb_irq
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq"]
+reason = "The interrupt is a level register on clk and reaches apb_irq through the two-flop synchronizer u_bridge.u_irq_sync."
+
+# Access held by the bridge
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.addr", "u_bridge.write", "u_bridge.wdata", "u_bridge.strb"]
+reason = "The bridge loads the address, direction, write data and strobes before it raises the request and holds them until the acknowledge falls. The core takes them into u_regs.access_* only in the cycle after it sees the synchronized request, through the handshake clock gate."
+
+# Response held by the core
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata", "u_regs.err"]
+reason = "The core sets the read data and the error bit with the acknowledge and holds them until the request falls. The bridge loads prdata and pslverr only in the cycle in which the synchronized acknowledge completes the access, through its response clock gate."
+
+# Core reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage1"]
+modes = ["func"]
+reason = "rst_n is asynchronous and enters the clk domain only through the reset synchronizer u_rst_core, whose output resets the pipeline and the registers."
+
+# APB reset
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_apb.stage1", "u_rst_hs.stage1"]
+modes = ["func"]
+reason = "presetn is asynchronous and enters the pclk domain through the reset synchronizer u_rst_apb, which resets the bridge, and the clk domain through u_rst_hs, which resets the core half of the handshake."
+
 # Scan is added by the flow
 [[inserted]]
 hold = { scan_en = 0 }
