@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place images ci-flow early check-floorplan check-floorplan-fails check-flow-fails clean-flow FORCE
+.PHONY: synth floorplan place cts global-route route final images ci-flow early check-floorplan check-floorplan-fails check-flow-fails clean-flow FORCE
 
 # Tools and kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -38,7 +38,7 @@ stamp = mkdir -p $(STAMP_DIR) && { cat $(2) && echo '$(3)'; } | sha256sum > $(1)
 
 # Stage runner
 # Each stage logs to its own file, shows its progress lines and prints its run time.
-PROGRESS = /^(flow|floorplan|macros|scan|checks|report|synth report):/p
+PROGRESS = /^(flow|floorplan|macros|scan|checks|report|synth report|cts|clock|route|grt|drt|final|gds|eco):/p
 run_stage = mkdir -p $(LOG_DIR) $(REPORT_DIR) && start=$$(date +%s) && echo "flow: $(1) started" && \
 	{ $(2) 2>&1 | tee $(LOG_DIR)/$(1).log | sed -nE '$(PROGRESS)' || \
 	{ tail -n 30 $(LOG_DIR)/$(1).log; echo "flow: $(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; }; } && \
@@ -68,7 +68,7 @@ $(FLOORPLAN_DB): $(STAMP_DIR)/floorplan $(NETLIST)
 # FLOW_EFFORT=full places timing driven and repairs setup; quick does neither, for continuous integration.
 FLOW_EFFORT ?= full
 export FLOW_EFFORT
-PLACE_INPUTS = $(FLOORPLAN_DB) flow/setup.tcl flow/place.tcl flow/checks.tcl $(SDC)
+PLACE_INPUTS = $(FLOORPLAN_DB) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(SDC)
 place: $(REPORT_DIR)/3_place_summary.txt images
 $(STAMP_DIR)/place: $(FLOORPLAN_DB) FORCE
 	@$(call stamp,$@,$(PLACE_INPUTS),EFFORT=$(FLOW_EFFORT))
@@ -86,6 +86,50 @@ images: $(IMAGES)
 $(IMAGES) &: $(PLACE_DB) flow/images.tcl
 	@$(call run_stage,3_place_images,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/images.tcl)
 
+# Clock tree
+export CTS_DB = $(FLOW_DIR)/4_cts.odb
+CTS_INPUTS = $(PLACE_DB) flow/setup.tcl flow/cts.tcl flow/checks.tcl $(SDC)
+cts: $(CTS_DB)
+$(STAMP_DIR)/cts: $(PLACE_DB) FORCE
+	@$(call stamp,$@,$(CTS_INPUTS),)
+$(CTS_DB): $(STAMP_DIR)/cts $(PLACE_DB)
+	@$(call run_stage,4_cts,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/cts.tcl)
+
+# Global routing
+export GRT_DB = $(FLOW_DIR)/5_1_grt.odb
+GRT_INPUTS = $(CTS_DB) flow/setup.tcl flow/global_route.tcl flow/checks.tcl $(SDC)
+global-route: $(GRT_DB)
+$(STAMP_DIR)/global_route: $(CTS_DB) FORCE
+	@$(call stamp,$@,$(GRT_INPUTS),)
+$(GRT_DB): $(STAMP_DIR)/global_route $(CTS_DB)
+	@$(call run_stage,5_1_grt,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/global_route.tcl)
+
+# Detailed routing
+export ROUTE_DB = $(FLOW_DIR)/5_2_route.odb
+ROUTE_INPUTS = $(GRT_DB) flow/setup.tcl flow/detail_route.tcl
+route: $(ROUTE_DB)
+$(STAMP_DIR)/route: $(GRT_DB) FORCE
+	@$(call stamp,$@,$(ROUTE_INPUTS),)
+$(ROUTE_DB): $(STAMP_DIR)/route $(GRT_DB)
+	@$(call run_stage,5_2_route,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/detail_route.tcl)
+
+# Fill, final views and GDS
+export FINAL_DB = $(FLOW_DIR)/6_final.odb
+FINAL_GDS = $(FLOW_DIR)/6_final.gds
+FINAL_INPUTS = $(ROUTE_DB) flow/setup.tcl flow/final.tcl flow/checks.tcl $(SDC)
+final: $(FINAL_GDS) $(GRT_IMAGES)
+$(STAMP_DIR)/final: $(ROUTE_DB) FORCE
+	@$(call stamp,$@,$(FINAL_INPUTS),)
+$(FINAL_DB): $(STAMP_DIR)/final $(ROUTE_DB)
+	@$(call run_stage,6_final,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/final.tcl)
+$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+	@$(call run_stage,6_gds,$(PYTHON) flow/gds.py $(FLOW_DIR)/6_final.def $@)
+
+# Global route pictures
+GRT_IMAGES = $(REPORT_DIR)/5_1_grt_layout.png $(REPORT_DIR)/5_1_grt_congestion.png
+$(GRT_IMAGES) &: $(GRT_DB) flow/grt_images.tcl
+	@$(call run_stage,5_1_grt_images,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/grt_images.tcl)
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DB)
 	@$(OPENROAD) -python -exit flow/check_floorplan.py $(PLACE_DB) $(FLOORPLAN_DB) 2>&1 | sed -nE '/^(PASS|FAIL|INFO|check):|^(PASS|FAIL|INFO)  |Error|Traceback/,$$p' 
@@ -98,6 +142,7 @@ check-floorplan-fails: $(PLACE_DB)
 	@if $(OPENROAD) -python -exit flow/check_floorplan.py $(BAD_DB) $(FLOORPLAN_DB) > $(dir $(BAD_DB))check.log 2>&1; then \
 		echo "check: the bad layout passed the floorplan check"; exit 1; fi
 	@grep -E '^FAIL  u_ref_raw orientation' $(dir $(BAD_DB))check.log
+	@grep -E '^FAIL  scan chains' $(dir $(BAD_DB))check.log
 	@echo "check: the floorplan check fails on the bad layout, as it must"
 
 # The flow's checks must stop on a constraint that matches nothing, an input without a delay and an
@@ -145,3 +190,40 @@ ci-signoff:
 ci-four-state:
 	@echo "ci: four-state simulation in Icarus"
 	$(PYTHON_TEST) scripts/four_state_sim.py --work $(CI_DIR)/four_state
+
+# Sign-off
+# The full run of the sign-off command on the final layout, in both modes, and the project's own checks of what
+# the command does not measure. Every step runs even when an earlier one fails; the summary lists each verdict
+# and make fails at the end if any step failed.
+SIGNOFF_DIR = build/signoff
+SIGNOFF_JOBS ?= 4
+OWN_DIR = $(SIGNOFF_DIR)/own
+.PHONY: signoff signoff-run own-checks scan-shift clock-tree
+signoff: $(FINAL_GDS) $(GRT_IMAGES)
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_DIR)/failed
+	-@$(MAKE) --no-print-directory signoff-run || touch $(OWN_DIR)/failed
+	-@$(MAKE) --no-print-directory own-checks || touch $(OWN_DIR)/failed
+	@grep -h -E '^(SIGNOFF|own:)' $(SIGNOFF_DIR)/dianthus.log $(OWN_DIR)/*.log 2>/dev/null | tee $(SIGNOFF_DIR)/summary.txt
+	@test ! -f $(OWN_DIR)/failed
+
+signoff-run: $(FINAL_GDS)
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/dianthus.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/dianthus 2>&1 | tee $(SIGNOFF_DIR)/dianthus.log
+
+# The project's own checks
+# Each writes its log under build/signoff/own, which ends with a line "own: NAME PASS" or "own: NAME FAIL".
+own_check = if $(2) > $(OWN_DIR)/$(1).log 2>&1; then echo "own: $(1) PASS" >> $(OWN_DIR)/$(1).log; \
+	else echo "own: $(1) FAIL" >> $(OWN_DIR)/$(1).log; status=1; fi; tail -n 1 $(OWN_DIR)/$(1).log
+own-checks: $(FINAL_DB)
+	@mkdir -p $(OWN_DIR)
+	@status=0; \
+	$(call own_check,clock_tree,$(OPENROAD) -no_init -python -exit scripts/clock_tree.py $(FINAL_DB) \
+		$(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.spef --quiet-sinks); \
+	$(call own_check,utilization,$(OPENROAD) -no_init -python -exit scripts/utilization.py $(FLOORPLAN_DB)); \
+	$(call own_check,slvt_share,$(PYTHON) scripts/slvt_share.py $(FINAL_DB)); \
+	$(call own_check,gating_share,$(PYTHON) scripts/gating_share.py $(FLOW_DIR)/6_final.v); \
+	$(call own_check,four_state,$(PYTHON_TEST) scripts/four_state_sim.py --work $(OWN_DIR)/four_state); \
+	$(call own_check,scan_shift,$(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/6_final.v $(REPORT_DIR)/scan_chains.txt \
+		--work $(OWN_DIR)/scan_shift); \
+	exit $$status

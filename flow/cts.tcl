@@ -16,11 +16,6 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
 
 # Cell kinds in the clock network
-proc is_buffer {inst} {
-  set cell [lindex [get_lib_cells -quiet "*/[[$inst getMaster] getName]"] 0]
-  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
-}
-
 proc is_clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
@@ -28,6 +23,191 @@ proc is_clock_gate {inst} {
 proc is_register_clock {iterm} {
   set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   return [expr {[llength $pin] > 0 && [get_property $pin is_register_clock]}]
+}
+
+# Buffer that takes over some loads of a net
+proc add_buffer {master name location net loads} {
+  global block dbu
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lassign $location x y
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Net that the only load of a net drives
+proc driven_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+}
+
+proc position {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Group points by k-means
+# Points are {x y}; the result is a list of member index lists, one for each centre that kept members.
+proc cluster {points count} {
+  set total [llength $points]
+  set count [expr {min($count, $total)}]
+  set centres {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend centres [lindex $points [expr {($k * $total) / $count}]]
+  }
+  for {set round 0} {$round < 30} {incr round} {
+    set members [lrepeat $count {}]
+    set index 0
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance ""
+      set k 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $k
+          set best_distance $distance
+        }
+        incr k
+      }
+      lset members $best [concat [lindex $members $best] $index]
+      incr index
+    }
+    set centres {}
+    foreach group $members {
+      if {[llength $group] == 0} {
+        lappend centres {-1e9 -1e9}
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach i $group {
+        lassign [lindex $points $i] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      lappend centres [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+  }
+  return [lmap group $members {expr {[llength $group] ? $group : [continue]}}]
+}
+
+proc centroid {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+# Taps of the upper tree
+# A tap is a clock gate, a group buffer or a macro buffer. Below it the walk follows buffers and gates to the
+# register and macro clock pins.
+proc tap_sinks {inst} {
+  set found {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      set outputs [lmap output [$load getITerms] {
+        expr {[$output isOutputSignal] && [$output getNet] ne "NULL" ? $output : [continue]}
+      }]
+      set passes [expr {[llength $outputs] > 0 && ![[$load getMaster] isBlock]}]
+      if {$passes && ![string match {*DFF*} $master] && ![string match {SDF*} $master]} {
+        foreach output $outputs {
+          lappend nets [$output getNet]
+        }
+      } else {
+        lappend found "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
+# Clock gates, group buffers and macro buffers
+proc tap_list {} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^p?clk_group_[0-9]+$} $name] || [string match *_macro_clock $name]} {
+      lappend taps $inst
+    }
+  }
+  return $taps
+}
+
+proc tap_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# Clock port that drives a tap, through buffers
+proc tap_clock {inst} {
+  set net [[tap_input $inst] getNet]
+  while {1} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Late arrivals at SS in ps
+# One item a tap: the instance, the arrival at its input, the earliest and latest of its sinks, their count and
+# the clock port.
+proc tap_latencies {} {
+  set result {}
+  foreach inst [tap_list] {
+    set input [tap_input $inst]
+    set arrival [get_property [get_pins "[$inst getName]/[[$input getMTerm] getName]"] arrival_max_rise]
+    set low ""
+    set high ""
+    set sinks [tap_sinks $inst]
+    foreach pin $sinks {
+      set value [get_property [get_pins $pin] arrival_max_rise]
+      if {$value eq ""} continue
+      if {$low eq "" || $value < $low} {
+        set low $value
+      }
+      if {$high eq "" || $value > $high} {
+        set high $value
+      }
+    }
+    lappend result [list $inst $arrival $low $high [llength $sinks] [tap_clock $inst]]
+  }
+  return $result
 }
 
 # LVT clock gates
@@ -45,8 +225,6 @@ foreach inst [$block getInsts] {
 progress "[llength $gates] clock gates in LVT"
 
 # Detach the macro clock pins
-# The tree builder gives macros a tree of their own, clocked well before the registers. Their pins are taken
-# off the clock nets here and hung on the register tree once it is built.
 set macro_pins {}
 foreach clock {clk pclk} {
   set net [[$block findBTerm $clock] getNet]
@@ -60,24 +238,79 @@ foreach clock {clk pclk} {
 progress "[llength $macro_pins] macro clock pins detached"
 
 # Fixed buffer below each gate
-# The gate then drives one buffer input whatever the size of its group. The master is kept out of the tree's
-# buffer list, since the tree builder leaves alone any net that already holds one of its own buffers.
+# Each gate moves to the centre of its registers, with its fixed buffer beside it, so that the local tree
+# starts among its sinks; the gate then drives one buffer input whatever the size of its group. The master is
+# kept out of the tree's buffer list.
 set fixed_buffer BUFx24_ASAP7_75t_L
+set local_nets {}
 foreach gate $gates {
   set net [[$gate findITerm GCLK] getNet]
+  set centre [centroid [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [position $iterm] : [continue]}}]]
+  $gate setLocation [expr {round([lindex $centre 0] * $dbu)}] [expr {round([lindex $centre 1] * $dbu)}]
   lassign [$gate getLocation] x y
   insert_buffer -buffer_cell $fixed_buffer -net [$net getName] -buffer_name "[$gate getName]_fixed" \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  lappend local_nets [driven_net [[$gate findITerm GCLK] getNet]]
 }
-detailed_placement
 progress "[llength $gates] fixed buffers under the gates"
 
-# Trunk from the clk pin to the centre of the flip-flops
-# A chain of LVT buffers, one at the pin and one every trunk_step um along an L from the pin towards the mean
-# position of the clk flip-flops, where the tree builder puts its root. Its master is kept out of the tree's
-# buffer list too. M5 wire is cheap beside a buffer stage, so the stages are long.
-set trunk_buffer BUFx24_ASAP7_75t_L
-set trunk_step 90.0
+# Ungated groups
+# Registers on the clock port itself are split by place into groups of about 80, each behind a buffer that
+# serves as a tap like a clock gate.
+set group_size 80
+set group_buffer BUFx24_ASAP7_75t_L
+foreach clock {clk pclk} {
+  set net [[$block findBTerm $clock] getNet]
+  set pins {}
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register_clock $iterm] && ![is_clock_gate [$iterm getInst]]} {
+      lappend pins $iterm
+      lappend points [position $iterm]
+    }
+  }
+  set count [expr {([llength $pins] + $group_size - 1) / $group_size}]
+  set index 0
+  foreach group [cluster $points $count] {
+    set centre [centroid [lmap i $group {lindex $points $i}]]
+    set name ${clock}_group_$index
+    lappend local_nets [add_buffer $group_buffer $name $centre $net [lmap i $group {lindex $pins $i}]]
+    puts [format "cts: %s %d registers at (%.1f, %.1f)" $name [llength $group] {*}$centre]
+    incr index
+  }
+}
+
+# Macro clock buffers
+# Each macro gets a buffer of its own at its clock pin, a tap of the upper tree like a clock gate.
+set macro_buffer BUFx12f_ASAP7_75t_L
+set macro_groups {}
+foreach item $macro_pins {
+  lassign $item clock inst mterm
+  dict lappend macro_groups [list $clock $inst] $mterm
+}
+dict for {key mterms} $macro_groups {
+  lassign $key clock inst
+  set name "[$inst getName]_clock"
+  lassign [position [$inst getITerm [lindex $mterms 0]]] x y
+  set net [add_buffer $macro_buffer $name [list $x $y] [[$block findBTerm $clock] getNet] {}]
+  foreach mterm $mterms {
+    [$inst getITerm $mterm] connect $net
+  }
+  puts [format "cts: %s clocked by %s at (%.1f, %.1f)" [$inst getName] $name $x $y]
+}
+global_connect
+detailed_placement
+progress "groups, fixed and macro buffers placed"
+
+# Local trees
+# Only the nets below the taps get a tree from the builder, which then leaves the upper tree and its balance
+# to this script.
+set tree_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 20 -dont_use_dummy_load -clk_nets [join [lmap net $local_nets {$net getName}] " "]
+progress "local trees built"
+
+# Flip-flop centre
 set sum_x 0.0
 set sum_y 0.0
 set flops 0
@@ -91,114 +324,134 @@ foreach inst [$block getInsts] {
 }
 set centre_x [expr {$sum_x / $flops}]
 set centre_y [expr {$sum_y / $flops}]
-set clk_pin [$block findBTerm clk]
-lassign [$clk_pin getFirstPinLocation] found pin_x pin_y
-set pin_x [expr {double($pin_x) / $dbu}]
-set pin_y [expr {double($pin_y) / $dbu}]
-set core [$block getCoreArea]
-set start_x [expr {max($pin_x, [$core xMin] / double($dbu))}]
-set start_y [expr {max($pin_y, [$core yMin] / double($dbu))}]
-set points [list [list $start_x $start_y]]
-set length [expr {abs($centre_x - $pin_x) + abs($centre_y - $pin_y)}]
-for {set distance $trunk_step} {$distance < $length} {set distance [expr {$distance + $trunk_step}]} {
-  if {$distance <= $centre_y - $pin_y} {
-    lappend points [list $start_x [expr {$pin_y + $distance}]]
-  } else {
-    lappend points [list [expr {$pin_x + $distance - ($centre_y - $pin_y)}] $centre_y]
+
+# Upper trees
+# A trunk of LVT buffers along an L from the clk pin to the flip-flop centre, then two levels of branch
+# buffers, 16 at the centres of their taps and 4 above those. pclk has one buffer at its pin and one branch.
+# The nets are repaired for length here, ahead of the balance.
+set trunk_buffer BUFx24_ASAP7_75t_L
+set branch_count(clk) {16 4}
+set branch_count(pclk) 1
+set branch_buffers(clk) {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set branch_buffers(pclk) BUFx24_ASAP7_75t_L
+set trunk_nets {}
+foreach clock {clk pclk} {
+  set port [$block findBTerm $clock]
+  lassign [$port getFirstPinLocation] found pin_x pin_y
+  set core [$block getCoreArea]
+  set start_x [expr {max($pin_x, [$core xMin]) / double($dbu)}]
+  set start_y [expr {max($pin_y, [$core yMin]) / double($dbu)}]
+  set points [list [list $start_x $start_y]]
+  if {$clock eq "clk"} {
+    lappend points [list $start_x $centre_y]
+    lappend points [list $centre_x $centre_y]
+  }
+  set index 0
+  set net [$port getNet]
+  foreach point $points {
+    set name ${clock}_trunk_$index
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set net [add_buffer $trunk_buffer $name $point $net $loads]
+    lappend trunk_nets $net
+    incr index
+  }
+  set taps {}
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend taps $iterm
+      lappend points [position $iterm]
+    }
+  }
+  set level 0
+  foreach count $branch_count($clock) master $branch_buffers($clock) {
+    set index 0
+    set branches {}
+    set branch_points {}
+    foreach group [cluster $points $count] {
+      set centre [centroid [lmap i $group {lindex $points $i}]]
+      set name ${clock}_branch_${level}_$index
+      set output [add_buffer $master $name $centre $net [lmap i $group {lindex $taps $i}]]
+      lappend branches [[$block findInst $name] findITerm A]
+      lappend branch_points $centre
+      puts [format "cts: %s %d loads at (%.1f, %.1f)" $name [llength $group] {*}$centre]
+      incr index
+    }
+    set taps $branches
+    set points $branch_points
+    incr level
   }
 }
-
-# Place the trunk buffers
-# Each new buffer takes over all loads of the net, so one load, followed, finds the net that it drives.
-set net [$clk_pin getNet]
-set index 0
-foreach point $points {
-  set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-  insert_buffer -buffer_cell $trunk_buffer -net [$net getName] -buffer_name clk_trunk_$index -location $point
-  set net [$load getNet]
-  incr index
-}
 detailed_placement
-puts [format "cts: flip-flop centre (%.1f, %.1f) um, trunk of %d buffers from the pin at (%.1f, %.1f)" \
-  $centre_x $centre_y [llength $points] $pin_x $pin_y]
-progress "trunk placed"
-
-# Tree
-set tree_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable \
-  -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-progress "tree built"
-
-# Register tree leaves
-# A leaf is a buffer that drives register clock pins, reached from the clock port through buffers only.
-proc register_leaves {clock_port} {
-  set block [ord::get_db_block]
-  set leaves {}
-  set nets [list [[$block findBTerm $clock_port] getNet]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set drives_registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[is_register_clock $iterm] && ![is_clock_gate $inst]} {
-        set drives_registers 1
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$drives_registers && $driver ne "NULL"} {
-      lappend leaves [$driver getInst]
-    }
-  }
-  return $leaves
-}
-
-# Hang the macro clock pins on the register tree
-# Each macro gets a buffer of its own, a twin of the nearest register leaf placed beside it on the same net,
-# so that the macro is clocked at the depth of the registers around it.
-foreach clock {clk pclk} {
-  set leaves($clock) [register_leaves $clock]
-}
-set macro_groups {}
-foreach item $macro_pins {
-  lassign $item clock inst mterm
-  dict lappend macro_groups [list $clock $inst] $mterm
-}
-dict for {key mterms} $macro_groups {
-  lassign $key clock inst
-  set first [$inst getITerm [lindex $mterms 0]]
-  lassign [$first getAvgXY] found x y
-  set best ""
-  foreach leaf $leaves($clock) {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set name "[$inst getName]_clock"
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach mterm $mterms {
-    [$inst getITerm $mterm] connect $net
-  }
-  $buffer setLocation {*}[$best getLocation]
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by %s beside %s, %.1f um away" [$inst getName] $name [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
-}
-global_connect
+repair_clock_nets
 detailed_placement
-progress "macro clock pins on the register tree"
+progress "upper trees placed"
+
+# Balance the taps
+# Each tap gets a chain of delay buffers at its input, so that the middle of its sinks' arrivals at SS
+# meets that of the latest tap of its clock. A first round counts a stage generously, the second tops up with
+# the delay measured in the first.
+set delay_buffer BUFx2_ASAP7_75t_L
+set stage_delay 25
+set added 0
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set latencies [tap_latencies]
+  foreach clock {clk pclk} {
+    set latest($clock) ""
+  }
+  foreach item $latencies {
+    lassign $item inst arrival low high count clock
+    set middle [expr {($low + $high) / 2}]
+    if {$latest($clock) eq "" || $middle > $latest($clock)} {
+      set latest($clock) $middle
+    }
+  }
+  set stages 0
+  set counts {}
+  foreach item $latencies {
+    lassign $item inst arrival low high count clock
+    set short [expr {$latest($clock) - ($low + $high) / 2}]
+    set count [expr {$round == 0 ? int($short / $stage_delay) : int(round($short / $stage_delay))}]
+    dict set counts [$inst getName] $count
+    set input [tap_input $inst]
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      add_buffer $delay_buffer "[$inst getName]_delay_$added" [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] [$input getNet] [list $input]
+      incr added
+      incr stages
+    }
+  }
+  detailed_placement
+  puts [format "cts: balance round %d, %d delay buffers, latest middles clk %.1f pclk %.1f ps" $round $stages $latest(clk) $latest(pclk)]
+  if {$round == 0 && $stages > 0} {
+    estimate_parasitics -placement
+    set gained 0.0
+    set inserted 0
+    foreach item $latencies after [tap_latencies] {
+      set count [dict get $counts [[lindex $item 0] getName]]
+      if {$count == 0} continue
+      set gained [expr {$gained + ([lindex $after 2] + [lindex $after 3] - [lindex $item 2] - [lindex $item 3]) / 2}]
+      incr inserted $count
+    }
+    set stage_delay [expr {$gained / $inserted}]
+    puts [format "cts: %.1f ps a delay stage" $stage_delay]
+  }
+}
+
+# Trunk rule
+# Double width and spacing on the clock layers. The global router has no layer range of a net's own, so the
+# trunk routes on M4 to M7 like every clock net, not on M7 alone.
+if {[catch {
+  create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+  foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+} message]} {
+  puts "cts: trunk rule not applied: $message"
+}
 
 # Constraints again with the tree built
 # The port budgets count from the mean clock arrival at the registers once the tree is there.
