@@ -198,18 +198,36 @@ ci-four-state:
 SIGNOFF_DIR = build/signoff
 SIGNOFF_JOBS ?= 4
 OWN_DIR = $(SIGNOFF_DIR)/own
-.PHONY: signoff signoff-run own-checks scan-shift clock-tree
+.PHONY: signoff signoff-run power-figures own-checks
 signoff: $(FINAL_GDS) $(GRT_IMAGES)
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/failed
 	-@$(MAKE) --no-print-directory signoff-run || touch $(OWN_DIR)/failed
+	-@$(MAKE) --no-print-directory power-figures || touch $(OWN_DIR)/failed
 	-@$(MAKE) --no-print-directory own-checks || touch $(OWN_DIR)/failed
-	@grep -h -E '^(SIGNOFF|own:)' $(SIGNOFF_DIR)/dianthus.log $(OWN_DIR)/*.log 2>/dev/null | tee $(SIGNOFF_DIR)/summary.txt
+	@grep -h -E '^(SIGNOFF|own:)' $(SIGNOFF_DIR)/dianthus.log $(SIGNOFF_DIR)/power_*.log $(OWN_DIR)/*.log 2>/dev/null | \
+		tee $(SIGNOFF_DIR)/summary.txt
 	@test ! -f $(OWN_DIR)/failed
 
 signoff-run: $(FINAL_GDS)
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/dianthus.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/dianthus 2>&1 | tee $(SIGNOFF_DIR)/dianthus.log
+
+# Power at idle and half rate
+# The full run measures power on the workload run. Each other figure is the power check alone on its own bench
+# run, and the ratios come from the three reports.
+POWER_RUNS = idle half_rate
+power-figures: $(FINAL_DB)
+	@mkdir -p $(OWN_DIR)
+	@for run in $(POWER_RUNS); do \
+		echo "power: sign-off power check on the $$run run"; \
+		signoff run signoff/dianthus.toml --only power -j $(SIGNOFF_JOBS) -D power_run=test=$$run \
+			--out $(SIGNOFF_DIR)/power_$$run 2>&1 | tee $(SIGNOFF_DIR)/power_$$run.log; \
+	done
+	@status=0; \
+	$(call own_check,power_ratios,$(PYTHON) scripts/power_ratios.py --full $(SIGNOFF_DIR)/dianthus/report.json \
+		--idle $(SIGNOFF_DIR)/power_idle/report.json --half $(SIGNOFF_DIR)/power_half_rate/report.json); \
+	exit $$status
 
 # The project's own checks
 # Each writes its log under build/signoff/own, which ends with a line "own: NAME PASS" or "own: NAME FAIL".

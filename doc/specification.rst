@@ -551,10 +551,14 @@ Clock tree
 
 The clock root lies off the south-west corner, and most flip-flops sit with
 the matcher and accumulator, centred near (80, 80). A trunk of LVT buffers on
-M7, with double width and double spacing, runs from the clk pin to that
-centre, where a balanced tree feeds the clock gates. Each gate drives one
-fixed buffer, so that its delay does not depend on its group. Ungated groups
-and macro clock pins get a matching stage.
+M7, with double width and double spacing, runs from the clk pin to that centre,
+where a balanced tree feeds the taps. A tap is a clock gate, a buffer for a
+group of about 80 ungated registers, or a buffer at a macro clock pin. Each
+gate sits at the centre of its registers and drives one fixed buffer, so that
+its delay does not depend on its group. Below each tap the tree builder makes
+a local tree of clusters of at most 12 sinks within 20 um. The taps are then
+balanced with delay buffers, so that the middle of each tap's arrivals meets
+the latest one.
 
 .. list-table::
    :header-rows: 1

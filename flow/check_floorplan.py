@@ -351,7 +351,7 @@ def check_chains(block, scan):
     seen = set()
     faults = []
     for index in range(CHAINS):
-        head = block.findBTerm(f"scan_in\\[{index}\\]")
+        head = block.findBTerm(f"scan_in[{index}]")
         tail = f"scan_out[{index}]"
         inputs, ports = shift_loads(head.getNet()) if head and head.getNet() else ([], [])
         flops = []

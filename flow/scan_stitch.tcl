@@ -196,8 +196,8 @@ dict for {clock flops} $domains {
     set chain [shorten $chain]
 
     # Start each chain at the end nearer its ports
-    set input_pin [centre [$block findBTerm "scan_in\\\[$index\\\]"]]
-    set output_pin [centre [$block findBTerm "scan_out\\\[$index\\\]"]]
+    set input_pin [centre [$block findBTerm "scan_in\[$index\]"]]
+    set output_pin [centre [$block findBTerm "scan_out\[$index\]"]]
     set first [centre [lindex $chain 0 0]]
     set last [centre [lindex $chain end end]]
     if {[distance $input_pin $last] + [distance $first $output_pin] <
@@ -245,8 +245,8 @@ set flop_wire 0.0
 set longest_link 0.0
 foreach index [lsort -integer [dict keys $chains]] {
   lassign [dict get $chains $index] clock flops
-  set input_port [$block findBTerm "scan_in\\\[$index\\\]"]
-  set output_port [$block findBTerm "scan_out\\\[$index\\\]"]
+  set input_port [$block findBTerm "scan_in\[$index\]"]
+  set output_port [$block findBTerm "scan_out\[$index\]"]
   set previous_net [$input_port getNet]
   set previous_place [centre $input_port]
   set chain_wire 0.0

@@ -99,7 +99,7 @@ opt_clean -purge
 # Tie constants and buffer feedthroughs
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
-splitnets -ports
+splitnets
 opt_clean -purge
 
 # Check and write

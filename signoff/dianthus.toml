@@ -147,6 +147,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for its scan twin and links the chains after synthesis"
 
+# Power figures
+# One bench run for each figure: make signoff sets power_run for the idle and half-rate runs.
+[vars]
+power_run = "test=workload"
+
+# Activity is counted only while the run carries its load, between the two times that the bench prints.
+[power]
+workload = "$power_run"
+mode = "func"
+from_ns = "load_from_ns"
+to_ns = "load_to_ns"
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
