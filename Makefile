@@ -194,36 +194,41 @@ ci-four-state:
 # Sign-off
 # The full run of the sign-off command on the final layout, in both modes, and the project's own checks of what
 # the command does not measure. Every step runs even when an earlier one fails; the summary lists each verdict
-# and make fails at the end if any step failed.
+# and make fails at the end if any step failed. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_DIR = build/signoff
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 OWN_DIR = $(SIGNOFF_DIR)/own
-.PHONY: signoff signoff-run power-figures own-checks
+.PHONY: signoff signoff-run power-runs power-ratios own-checks
 signoff: $(FINAL_GDS) $(GRT_IMAGES)
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/failed
-	-@$(MAKE) --no-print-directory signoff-run || touch $(OWN_DIR)/failed
-	-@$(MAKE) --no-print-directory power-figures || touch $(OWN_DIR)/failed
-	-@$(MAKE) --no-print-directory own-checks || touch $(OWN_DIR)/failed
+	-@$(MAKE) --no-print-directory -k -j 3 signoff-run power-runs own-checks || touch $(OWN_DIR)/failed
+	-@$(MAKE) --no-print-directory power-ratios || touch $(OWN_DIR)/failed
 	@grep -h -E '^(SIGNOFF|own:)' $(SIGNOFF_DIR)/dianthus.log $(SIGNOFF_DIR)/power_*.log $(OWN_DIR)/*.log 2>/dev/null | \
 		tee $(SIGNOFF_DIR)/summary.txt
 	@test ! -f $(OWN_DIR)/failed
 
 signoff-run: $(FINAL_GDS)
 	@mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/dianthus.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/dianthus 2>&1 | tee $(SIGNOFF_DIR)/dianthus.log
+	signoff run signoff/dianthus.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/dianthus 2>&1 | \
+		tee $(SIGNOFF_DIR)/dianthus.log
 
 # Power at idle and half rate
 # The full run measures power on the workload run. Each other figure is the power check alone on its own bench
 # run, and the ratios come from the three reports.
 POWER_RUNS = idle half_rate
-power-figures: $(FINAL_DB)
-	@mkdir -p $(OWN_DIR)
+power-runs: $(FINAL_GDS)
+	@mkdir -p $(SIGNOFF_DIR)
 	@for run in $(POWER_RUNS); do \
 		echo "power: sign-off power check on the $$run run"; \
 		signoff run signoff/dianthus.toml --only power -j $(SIGNOFF_JOBS) -D power_run=test=$$run \
-			--out $(SIGNOFF_DIR)/power_$$run 2>&1 | tee $(SIGNOFF_DIR)/power_$$run.log; \
+			--out $(SIGNOFF_DIR)/power_$$run > $(SIGNOFF_DIR)/power_$$run.log 2>&1; \
+		tail -n 1 $(SIGNOFF_DIR)/power_$$run.log; \
 	done
+
+power-ratios:
+	@mkdir -p $(OWN_DIR)
 	@status=0; \
 	$(call own_check,power_ratios,$(PYTHON) scripts/power_ratios.py --full $(SIGNOFF_DIR)/dianthus/report.json \
 		--idle $(SIGNOFF_DIR)/power_idle/report.json --half $(SIGNOFF_DIR)/power_half_rate/report.json); \

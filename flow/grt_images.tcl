@@ -17,13 +17,13 @@ proc draw {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 1200 $report_dir/5_1_grt_layout.png
+  save_image -width 700 $report_dir/5_1_grt_layout.png
   puts "flow: wrote $report_dir/5_1_grt_layout.png"
 
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
-  save_image -width 1200 $report_dir/5_1_grt_congestion.png
+  save_image -width 700 $report_dir/5_1_grt_congestion.png
   puts "flow: wrote $report_dir/5_1_grt_congestion.png"
 }
 gui::show draw false

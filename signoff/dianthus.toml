@@ -1,6 +1,9 @@
 include = "signoff/dianthus.limits.toml"
 design = "design.json"
 
+# A flat block of 80,000 instances: every tool gets four times its default time
+patience = 4
+
 # Kit macros with the project's behavioural models
 [[macro]]
 name = "fakeram_256x128"
