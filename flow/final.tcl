@@ -14,8 +14,13 @@ progress "design loaded"
 
 # Filler cells
 # Only fillers go in after routing. The kit's decap cells are wider and can land against routed M1 and M2 wires
-# closer than the spacing rules allow.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# closer than the spacing rules allow. The placer fills each gap with the threshold voltage of its neighbours, so
+# every flavour in use needs its fillers.
+set fillers {}
+foreach flavour {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 check_placement -verbose
 progress "fillers placed"
 

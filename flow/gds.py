@@ -1,5 +1,6 @@
 """Dianthus GDS stream"""
 
+import collections
 import os
 import re
 import sys
@@ -68,11 +69,44 @@ for cell in stream.each_cell():
         print(f"gds: error: {cell.name} is not used by {top_name}")
         errors += 1
 
-# Count the vias
-# The cells hold only V0. V1 to V6 come from the signal routing and V1 to V8 from the grid, all in the DEF, so
-# each of them must be in the stream.
-via_layers = {"V1": 21, "V2": 25, "V3": 35, "V4": 45, "V5": 55, "V6": 65, "V7": 75, "V8": 85}
-for name, layer in via_layers.items():
+# Vias placed by the DEF
+# Each via that a net of the DEF places must come through as an instance of its via cell. The cut shapes of each
+# layer are counted too.
+via_names = set()
+with open(os.path.join(lef_dir, lef_files[0])) as handle:
+    for line in handle:
+        words = line.split()
+        if len(words) >= 2 and words[0] == "VIA":
+            via_names.add(words[1])
+placed = collections.Counter()
+section = None
+with open(def_file) as handle:
+    for line in handle:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] in ("VIAS", "SPECIALNETS", "NETS"):
+            section = words[0]
+        elif words[0] == "END":
+            section = None
+        elif section == "VIAS" and words[0] == "-":
+            via_names.add(words[1])
+        elif section in ("SPECIALNETS", "NETS"):
+            for previous, word in zip(words, words[1:]):
+                if previous == ")" and word in via_names:
+                    placed[word] += 1
+streamed = collections.Counter()
+for instance in stream_top.each_inst():
+    name = instance.cell.name
+    if name.startswith("VIA_"):
+        streamed[name[4:]] += instance.size() if instance.is_regular_array() else 1
+for name in sorted(placed):
+    if streamed[name] != placed[name]:
+        print(f"gds: error: the DEF places {placed[name]} {name} vias and the stream holds {streamed[name]}")
+        errors += 1
+print(f"gds: {sum(placed.values())} vias of {len(placed)} kinds placed by the DEF, "
+      f"{sum(streamed.values())} in the stream")
+for name, layer in (("V1", 21), ("V2", 25), ("V3", 35), ("V4", 45), ("V5", 55), ("V6", 65), ("V7", 75), ("V8", 85)):
     index = stream.find_layer(layer, 0)
     count = 0
     if index is not None:
@@ -80,10 +114,7 @@ for name, layer in via_layers.items():
         while not iterator.at_end():
             count += 1
             iterator.next()
-    print(f"gds: {name} ({layer}/0) {count} shapes")
-    if count == 0:
-        print(f"gds: error: no {name} shapes, the DEF's vias were lost")
-        errors += 1
+    print(f"gds: {name} ({layer}/0) {count} cut shapes")
 
 if errors > 0:
     sys.exit(f"gds: {errors} errors, no stream written")
