@@ -39,8 +39,8 @@ the handshake were written down in full.
      - high
      - LVT trunk on M7 with a double-width rule, stage budget of 100, 95, 45
        and 90 ps, flip-flop centre near (80, 80).
-     - the project's clock script after the tree and on the final database
-       (not yet run)
+     - ``scripts/clock_tree.py`` after the tree and on the final database.
+       Run full-1 misses it: 512.7 ps at SS after the tree, see the README
    * - DR-4
      - A write completes with PSLVERR after a clk reset and still takes
        effect, because the core sees the request once it leaves reset.
@@ -83,8 +83,8 @@ the handshake were written down in full.
      - medium
      - Gates of strength x4 or more, one fixed buffer below each, a matching
        stage for ungated groups and macro clock pins, skew balanced by script.
-     - the project's clock script over every sink at every corner (not yet
-       run)
+     - ``scripts/clock_tree.py`` over every sink at SS and FF. Run full-1
+       meets it after the tree: 68.3 ps at SS and 54.9 ps at FF
    * - DR-10
      - Seven macros cannot all face the accumulator, and a macro column flush
        with the east edge leaves 24 um for 155 tile-stream pins.
@@ -100,7 +100,8 @@ the handshake were written down in full.
      - low
      - Budget 5,000 to 7,000 hold buffers, a 3 um strip at every pin edge, and
        SAD_LANES chosen on the projected placed count.
-     - sizing record in ``runs/``; final placed count in the README
+     - sizing record in ``runs/``; final placed count in the README. Run
+       full-1 needed 11,941 hold cells, 8,687 of them on scan inputs
    * - R-12
      - Tile 7 has frames 0 to 5. A stray window with tag 9, frame 6 and the
        last flag is dropped for its tag but, read literally, still closes its

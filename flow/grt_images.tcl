@@ -11,16 +11,14 @@ proc draw {} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Nets/*" visible true
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
-  gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 700 $report_dir/5_1_grt_layout.png
+
+  # Draw cells at 1000 pixels
+  # Below about 1000 pixels across the viewer leaves the standard cells out.
+  save_image -width 1000 $report_dir/5_1_grt_layout.png
   puts "flow: wrote $report_dir/5_1_grt_layout.png"
 
-  gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
   save_image -width 700 $report_dir/5_1_grt_congestion.png

@@ -2,10 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow from a committed state. Setup slack is at SS
-with 5% OCV and 30 ps of uncertainty and ideal clocks; hold is at FF and is
-not repaired before the clock tree. Overflow and DRC count are for global and
-detailed routing, which no run has reached yet. Area is the standard-cell
-area of the placed design.
+with 5% OCV and 30 ps of uncertainty, with ideal clocks before the clock tree
+and propagated ones after it; hold is at FF and is not repaired before the
+clock tree. Overflow and DRC count are for global and detailed routing. Area
+is the standard-cell area of the placed design, without taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +65,36 @@ area of the placed design.
      -
      -
      - ci-1.rst
+   * - cts-1
+     - 760cdc1 stage on the placement of c9bab84
+     - clock tree, the tree builder's own
+     - -73.9
+     - -73.9
+     - -4.8
+     - not run
+     - not run
+     - 76,756
+     -
+     - cts-1.rst
+   * - cts-2
+     - 0ce29a7 stage with clusters of 16 in 30 um, placement of c9bab84
+     - clock tree, own upper tree
+     - 0.0
+     - 0.0
+     - +4.2
+     - not run
+     - not run
+     -
+     -
+     - cts-1.rst
+   * - full-1
+     - 9d82ba2
+     - global route (detailed route running)
+     - +0.1
+     - 0.0
+     - +8.6
+     - 0
+     - 31 after five passes
+     - 79,291
+     - 10,471
+     - full-1.rst
