@@ -113,6 +113,11 @@ $(STAMP_DIR)/route: $(GRT_DB) FORCE
 $(ROUTE_DB): $(STAMP_DIR)/route $(GRT_DB)
 	@$(call run_stage,5_2_route,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/detail_route.tcl)
 
+# Global route pictures
+GRT_IMAGES = $(REPORT_DIR)/5_1_grt_layout.png $(REPORT_DIR)/5_1_grt_congestion.png
+$(GRT_IMAGES) &: $(GRT_DB) flow/grt_images.tcl
+	@$(call run_stage,5_1_grt_images,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/grt_images.tcl)
+
 # Fill, final views and GDS
 export FINAL_DB = $(FLOW_DIR)/6_final.odb
 FINAL_GDS = $(FLOW_DIR)/6_final.gds
@@ -124,11 +129,6 @@ $(FINAL_DB): $(STAMP_DIR)/final $(ROUTE_DB)
 	@$(call run_stage,6_final,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/final.tcl)
 $(FINAL_GDS): $(FINAL_DB) flow/gds.py
 	@$(call run_stage,6_gds,$(PYTHON) flow/gds.py $(FLOW_DIR)/6_final.def $@)
-
-# Global route pictures
-GRT_IMAGES = $(REPORT_DIR)/5_1_grt_layout.png $(REPORT_DIR)/5_1_grt_congestion.png
-$(GRT_IMAGES) &: $(GRT_DB) flow/grt_images.tcl
-	@$(call run_stage,5_1_grt_images,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/grt_images.tcl)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DB)

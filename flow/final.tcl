@@ -28,6 +28,19 @@ progress "fillers placed"
 check_supplies 1
 progress "supplies checked"
 
+# Net names apart from instance names
+# Verilog keeps nets and instances in one name space, and the clock-tree stage names each tap buffer's output
+# net after the buffer, so such nets take a suffix before the netlist is written.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+progress "$renamed nets renamed apart from their instances"
+
 # Upper supply layers
 # The platform gives M8 and M9 no resistance, which stops any drop analysis of the grid. These are the
 # extraction rules' values at minimum width, and the database carries them to later readers.
