@@ -40,7 +40,7 @@ the handshake were written down in full.
      - LVT trunk on M7 with a double-width rule, stage budget of 100, 95, 45
        and 90 ps, flip-flop centre near (80, 80).
      - ``scripts/clock_tree.py`` after the tree and on the final database.
-       Run full-1 misses it: 512.7 ps at SS after the tree, see the README
+       Run full-1 misses it: 483.2 ps at SS on the final database
    * - DR-4
      - A write completes with PSLVERR after a clk reset and still takes
        effect, because the core sees the request once it leaves reset.
@@ -84,7 +84,7 @@ the handshake were written down in full.
      - Gates of strength x4 or more, one fixed buffer below each, a matching
        stage for ungated groups and macro clock pins, skew balanced by script.
      - ``scripts/clock_tree.py`` over every sink at SS and FF. Run full-1
-       meets it after the tree: 68.3 ps at SS and 54.9 ps at FF
+       meets it on the final database: 68.6 ps at SS and 59.9 ps at FF
    * - DR-10
      - Seven macros cannot all face the accumulator, and a macro column flush
        with the east edge leaves 24 um for 155 tile-stream pins.

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow from a committed state. Setup slack is at SS
 with 5% OCV and 30 ps of uncertainty, with ideal clocks before the clock tree
 and propagated ones after it; hold is at FF and is not repaired before the
-clock tree. Overflow and DRC count are for global and detailed routing. Area
+clock tree. Run full-1's slack is the sign-off command's, with extracted
+parasitics. Overflow and DRC count are for global and detailed routing. Area
 is the standard-cell area of the placed design, without taps and macros.
 
 .. list-table::
@@ -88,13 +89,13 @@ is the standard-cell area of the placed design, without taps and macros.
      -
      - cts-1.rst
    * - full-1
-     - 9d82ba2
-     - global route (detailed route running)
-     - +0.1
+     - 9d82ba2, final stage and sign-off b403e27
+     - GDS and full sign-off (SIGNOFF FAIL)
+     - +19.0
      - 0.0
-     - +8.6
+     - -24.6
      - 0
-     - 31 after five passes
+     - 21 router, 23 deck
      - 79,291
      - 10,471
      - full-1.rst

@@ -5,7 +5,9 @@ full-1: first pass from the RTL to GDS
 repository whose stage inputs equal commit 9d82ba2, with SAD_LANES = 3 and
 full effort. Detailed routing ran with 14 threads, the other stages with 8.
 It is the first run through the clock tree, routing and the final views, and
-the one that the README's layout figures come from.
+the one that the README's layout figures come from. The final stage ran
+again at commit b403e27, which renames nets that share a name with an
+instance (see below), before ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -31,11 +33,13 @@ the one that the README's layout figures come from.
      - no overflow, 2,811 more hold buffers, setup WNS +0.1 ps, hold WNS
        +8.6 ps
    * - detailed route
-     - running
-     - 14,015 markers after the first pass, 1,930 after the second, 1,315 after the third, 99, then 31
+     - 7,471 s
+     - 21 markers left after 20 passes, all on the clock trunk
    * - final views and GDS
-     - not reached
-     - 
+     - 240 s and 26 s
+     - setup WNS +19.0 ps at SS, hold WNS -2.2 ps (TNS -5.3 ps) at FF with
+       the flow's extraction; 789 nets renamed; GDS with every via the DEF
+       places
 
 Clock tree
 ----------
@@ -109,9 +113,21 @@ Detailed route
 --------------
 
 Detailed routing started from global routing without overflow and fell from
-14,015 markers after the first pass to 31 after the fifth, at about 27 minutes
-a pass for the first three and 6 minutes for later ones with 14 threads
-(26 GB). It was still running when this record was written.
+14,015 markers after the first pass to 1,930, 1,315, 99 and 31, at about 27
+minutes a pass for the first three and 6 minutes for later ones with 14
+threads (26 GB). It then hovered between 18 and 27 and stopped at the
+20-pass limit with 21:
+
+.. code-block:: text
+
+   flow: detailed route done, 21 violations        7452 s
+   violation type: Rect Only
+           srcs: net:clk_trunk_2
+           bbox = (167.4720, 67.0880) - (167.4960, 67.1290) on Layer M5
+
+All 21 are Rect Only markers on M4 and M5 of clk_trunk_0 and clk_trunk_2,
+two of the few nets that carry the trunk's rule of double width and spacing.
+Holding that rule to M6 and M7 is the fix to try next.
 
 A trial of the routing stages on the placement of commit c9bab84, without a
 clock tree, had shown the scale of the job: 51 minutes and 14,994 markers for
@@ -141,3 +157,128 @@ m_tile_tuser, apb_paddr and 5 more``. Synthesis ended with ``splitnets
 and the stitch and the floorplan check name the scan ports as bus bits. A
 copy of the flow with the split ports ran 40 minutes ahead of this one and
 gave the same figures through the clock tree.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` in a clean clone of
+commit b403e27 whose build folder was this run's. make found every stage up to
+date but the final one, which it ran again, and then ran the sign-off command
+in full, the power checks on the idle and half-rate runs and the project's own
+checks side by side.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 74 s
+   PASS  placement    4 of 4 items passed, 77 s
+   PASS  design       14 of 14 items passed, 85 s
+   FAIL  structure    4 of 6 items passed, 92 s
+           fail constant_output: 52 constant outputs not listed under [[allow]] what = "constant_output"
+           fail unread_input: 33 unread inputs not listed under [[allow]] what = "unread_input"
+   PASS  bench        16 of 16 items passed, 194 s
+   PASS  coverage     3 of 3 items passed, 200 s
+   PASS  equiv        6 of 6 items passed, 269 s
+   PASS  grid         7 of 7 items passed, 344 s
+   PASS  crossings    9 of 9 items passed, 355 s
+   PASS  parasitics   3 of 3 items passed, 403 s
+   FAIL  electrical   12 of 13 items passed, 404 s
+           fail port_buffers: 5 ports meet logic with no buffer or pad between: presetn, rst_n, scan_in[2],
+           scan_in[4], scan_in[6]
+   FAIL  slack        30 of 36 items passed, 418 s
+           fail hold/func/SS: -0.024605 ns (at least 0), scan_in[2] to u_ingest.beat_count[4]$_SDFFE_PP0P_/SI;
+           3 of 19704 endpoints miss, by 0.04782 ns in all
+           fail hold/func/FF: -0.015681 ns (at least 0), scan_in[2] to u_ingest.beat_count[4]$_SDFFE_PP0P_/SI;
+           8 of 19704 endpoints miss, by 0.0395 ns in all
+   PASS  corners      11 of 11 items passed, 420 s
+   PASS  lvs          7 of 7 items passed, 527 s
+   PASS  macros       15 of 15 items passed, 645 s
+   PASS  power        4 of 4 items passed, 763 s
+   PASS  gatesim      24 of 24 items passed, 795 s
+   PASS  exceptions   3 of 3 items passed, 945 s
+   FAIL  clocks       14 of 16 items passed, 946 s
+           fail slew/func/TT: 78.401 ps (at most 60), u_drain.u_fifo.g_slot[5].slot[61]$_DFF_P_/CLK; 42 of 9300 pins over
+   PASS  constrained  19 of 19 items passed, 946 s
+   PASS  sdc          21 of 21 items passed, 947 s
+   PASS  ir           2 of 2 items passed, 1098 s
+   FAIL  drc          3 of 8 items passed, 1198 s
+           fail rule/M5.W.3: 9 of 'M5 horizontal width may not be an even integer multiple of its minimum width'
+   PASS  mutants      2 of 2 items passed, 1269 s
+   FAIL  routing      5 of 7 items passed, 1562 s
+           fail rules/Rect_Only/M5: 15 in .../routing/violations.txt: clk_trunk_2_net at 132.630 84.444 um
+
+Setup passes in both modes at every corner. The slack, clocks, shift-mode
+lines that repeat the functional ones are left out above.
+
+The routing and DRC markers share one cause. The trunk's rule doubles the
+wire width on M4 to M7, and ASAP7 allows only certain widths on those layers
+(an even multiple of the minimum width is barred) and no bends on M5. The rule
+should keep the width and double only the spacing.
+
+Hold misses on three to eight endpoints, the worst from scan_in[2] to a scan
+input in the ingest unit. The global-route stage repaired hold with a 10 ps
+margin on estimated parasitics, and the flow's own extraction after routing
+already showed -2.2 ps.
+
+The run ends:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dianthus (not signed off): 22 passed; failed: structure, routing, drc, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The pending list of that commit did not yet hold these six checks, so the
+verdict is FAIL rather than OPEN; signoff/pending now lists each with its
+figure. The run wrote runs/signoff.csv (``--record``).
+
+Power at TT, counted over each run's load span, with the macros' power from
+their Liberty and the specification's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run
+     - total (mW)
+     - macros (mW)
+     - standard cells (mW)
+     - against full load
+   * - workload
+     - 73.55
+     - 47.86
+     - 25.68
+     -
+   * - idle
+     - 50.70
+     - 47.64
+     - 3.06
+     - 11.9% (at most 15%)
+   * - half_rate
+     - 62.43
+     - 47.75
+     - 14.68
+     - 57.2% (at most 60%)
+
+The static drop is 1.92% against 2%. The command's own clock figures, over
+the registers only, are 415 ps of latency and 62 ps of skew.
+
+The own checks:
+
+.. code-block:: text
+
+   own: clock_tree FAIL
+   own: four_state PASS
+   own: gating_share PASS
+   own: scan_shift PASS
+   own: slvt_share PASS
+   own: utilization PASS
+   clock_tree: FAIL clk ss sinks 9224 (macro pins 13) insertion 483.2 ps skew 68.6 ps
+   clock_tree: PASS clk ff sinks 9224 (macro pins 13) insertion 323.9 ps skew 59.9 ps
+   scan_shift: PASS, 9 chains shift 3488 cycles without error (1344 s)
+
+The first attempt at this sign-off run stopped its netlist checks: Yosys
+could not add cell clk_branch_0_0 to the final netlist, because a net of that
+name already existed. The clock-tree stage names each tap buffer's output net
+after the buffer, so the final stage now renames such nets (789 of them), and
+the run was started again.
+
+.. image:: full-1-layout.png

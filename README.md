@@ -11,38 +11,45 @@ SS corner, with nine SRAM macros.
 
 ![Layout at global route](runs/full-1-layout.png)
 
-The block is **not signed off**. Run full-1 has taken it from the RTL through
-the clock tree and global routing with the scan chains stitched; detailed
-routing was converging when these figures were taken, and the full `make
-signoff` run has not yet been made on its result.
+The block is **not signed off**. Run full-1 has taken it from the RTL to GDS
+with the scan chains stitched, and `make signoff` has run the sign-off command
+in full on that layout, in both modes, with the project's own checks. The
+command finds it short on hold by up to 25 ps at a few scan and macro inputs,
+on clock-pin slew, on five unbuffered ports, on unlisted constant outputs and
+unread inputs, and on 21 routing and 23 DRC markers, all on the clock trunk's
+double-width rule. Every miss stands in signoff/pending with its figure.
 
 ## Targets and results
 
-The layout figures are from run full-1 (stage inputs of commit 9d82ba2, see
-runs/full-1.rst), the bench, mutant and coverage figures from the CI run of
-commit 9e8f7c6, whose RTL and bench are the same.
+The layout and sign-off figures are from run full-1 (stage inputs of commit
+9d82ba2, final stage and `make signoff` at commit b403e27; see
+runs/full-1.rst). The mutant and coverage figures agree with the CI run of
+commit 9e8f7c6.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| function | bit-exact against the model | 12 of 12 bench runs pass | CI sign-off run, `bench` |
+| function | bit-exact against the model | 12 of 12 bench runs pass on the RTL; gate-level bench passes on the synthesized and final netlists | full-1 sign-off, `bench`, `gatesim` |
 | throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles) | `bench`, figure bench_window_cycles |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | CI sign-off run, `mutants` |
-| coverage | 90% of lines and branches | 100% lines, 98.9% branches | CI sign-off run, `coverage` |
-| setup at SS | no violation at 1.0 ns | WNS +0.1 ps at global route (estimated parasitics) | full-1 |
-| hold at FF | no violation | WNS +8.6 ps at global route | full-1 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | full-1 sign-off, `mutants` |
+| coverage | 90% of lines and branches | 100% lines, 98.9% branches | full-1 sign-off, `coverage` |
+| equivalence | final netlist equal to the synthesized one | passes (scan_en = 0) | full-1 sign-off, `equiv` |
+| setup | no violation, every mode and corner | passes | full-1 sign-off, `slack` |
+| hold | no violation, every mode and corner | misses by 24.6 ps at SS, 15.7 ps at FF, 3 to 8 endpoints | full-1 sign-off, `slack` |
+| clock insertion and skew | at most 350 ps and 80 ps, every sink, every corner | clk 483.2 ps and 68.6 ps at SS, 323.9 ps and 59.9 ps at FF; pclk 185.8 and 16.4 ps | full-1, scripts/clock_tree.py on the final database |
+| clock-pin slew | at most 60 ps at TT | 78.4 ps, 42 of 9,300 pins over | full-1 sign-off, `clocks` |
+| routing and DRC | no marker | 21 routing and 23 DRC markers, all on the clock trunk | full-1 sign-off, `routing`, `drc` |
+| LVS, grid, IR drop | clean, static drop at most 2% | pass, drop 1.92% | full-1 sign-off, `lvs`, `grid`, `ir` |
+| crossings | every crossing with its scheme | 9 of 9 | full-1 sign-off, `crossings` |
 | utilization | 54% at the floorplan | 53.8% of a 178.74 um square core; 59.7% after global route | full-1, floorplan check |
 | placed size | about 50,000 cells | 79,291 cells after global route, 11,941 of them hold cells | full-1 |
 | hold cells | 5,000 to 7,000 | 11,941, 8,687 of them on scan inputs | full-1 |
-| clock insertion and skew | at most 350 ps and 80 ps, every sink, every corner | clk 512.7 ps and 68.3 ps at SS, 342.9 ps and 54.9 ps at FF; pclk 173.3 and 5.1 ps | full-1, scripts/clock_tree.py after the tree |
 | scan | 8 clk chains and 1 pclk chain, balanced, by placement | 8 of 1,151 to 1,152 and 1 of 89, stitched by location | full-1, floorplan check |
 | SLVT share | at most 28% of cells | 14.3% at synthesis, 10.8% after global route | full-1, scripts/slvt_share.py |
-| flip-flops behind clock gates | at least 90% | 96.1% (8,934 of 9,300) | full-1, scripts/gating_share.py on the synthesis netlist |
-| unknown control outputs after reset | none | none (Icarus) | scripts/four_state_sim.py |
-| constraints | every endpoint constrained, exceptions with reasons | early sign-off run passes sdc, constrained, exceptions, taps | CI run of commit 9e8f7c6, `make early` |
-| routing | no violation | global route without overflow; detailed route not finished | full-1 |
-| idle and half-rate power | at most 15% and 60% of full load | not measured | |
-| static IR drop | at most 2% a rail | not measured | |
-| sign-off | SIGNOFF PASS | not run in full | |
+| flip-flops behind clock gates | at least 90% | 96.1% (8,934 of 9,300) | full-1, scripts/gating_share.py |
+| unknown control outputs after reset | none | none (Icarus) | full-1, scripts/four_state_sim.py |
+| scan shift | a pattern through every chain of the final netlist | all 9 chains, 3,488 cycles | full-1, scripts/scan_shift.py |
+| idle and half-rate power | at most 15% and 60% of full load | idle 11.9%, half rate 57.2% of standard-cell power (3.06, 14.68 and 25.68 mW at TT); 73.5 mW in all at full load with the macros | full-1, scripts/power_ratios.py |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; structure, routing, drc, slack, clocks and electrical fail | full-1, `make signoff` |
 
 ## RTL freeze
 
@@ -56,13 +63,21 @@ stands at 59.7% after global routing.
 
 ## Open items
 
-- Detailed routing of run full-1 was down to 31 markers after its fifth pass,
-  and the final views, the GDS and the full `make signoff` run (timing with
-  extracted parasitics, DRC, LVS, power, IR drop, gate-level simulation) are
-  still to come from it. signoff/pending lists the misses known so far.
-- Clock insertion misses 350 ps at SS by 163 ps. Skew meets 80 ps at both
-  corners with the macros included. The trunk routes on M4 to M7 with a
-  double width and spacing rule; it is not held to M7 (runs/cts-1.rst).
+- The clock trunk's rule of double width and spacing gives wires that ASAP7's
+  width rules on M4 to M7 forbid: 21 Rect Only routing markers and 23 DRC
+  width and bend markers, all on clk_trunk_0 and clk_trunk_2. The rule must be
+  held to spacing, or to M6 and M7 at an allowed width, in the clock-tree
+  stage, and the layout routed again.
+- Hold misses by up to 24.6 ps at SS on 3 to 8 endpoints (scan_in[2] and
+  macro inputs). The 10 ps hold margin at global route did not survive
+  extraction; a larger margin or a hold repair after routing is needed.
+- Clock insertion is 483.2 ps at SS on the final database, against 350 ps;
+  skew meets 80 ps at both corners with the macros included. Clock-pin slew
+  is 78.4 ps at TT on 42 pins against 60 ps. The trunk is not held to M7
+  (runs/cts-1.rst).
+- presetn, rst_n and three scan inputs reach logic without a port buffer; the
+  flow inserts none. The structure check wants the constant outputs and
+  unread inputs listed with their reasons.
 - Hold cells are 11,941 against 5,000 to 7,000. Most sit on scan links
   between neighbours clocked from different taps, and about 2,100 in front of
   the pclk registers, whose hold uncertainty is 150 ps (runs/full-1.rst).
@@ -70,10 +85,9 @@ stands at 59.7% after global routing.
   above the target at synthesis (62,848 to 67,538), so SAD_LANES is 3, the
   nearest. The weight unit (14,900 cells against 4,000 planned) and the drain
   (4,100 against 1,500) are the largest overruns; see runs/sizing.rst.
-- Clock-pin slew was 123 ps at TT on a trial tree against the 60 ps that
-  sign-off allows; the leaf clusters were cut since, and the slew has not been
-  measured again.
-- Three mutants survive in the CI draw and need better tests or a proof: the
+- The clock-tree stage names each tap buffer's output net after the buffer,
+  which Verilog does not allow; the final stage renames the 789 such nets.
+- Three mutants survive in the draw and need better tests or a proof: the
   update of the matcher's reference parity register (no input shows it, since
   the matcher handles windows in order), a chunk-start condition that only
   adds idle cycles inside the row interval, and a lost reset of the output
@@ -82,10 +96,9 @@ stands at 59.7% after global routing.
   against a W1C write or a DROP_COUNT write), and no bench run covers lane
   counts other than 3; the matcher's unit tests at 3 to 10 lanes ran outside
   the repository.
-- The scan shift simulation (scripts/scan_shift.py) has run only on netlists
-  written from placed databases, not yet on the final netlist.
-- The kit's SRAM views are typical only, so every timing figure that involves
-  a macro is an estimate, with the macros derated by 10%.
+- The kit's SRAM views are typical only and their power is what Liberty and
+  the specification state, so every timing, power and IR-drop figure that
+  involves a macro is an estimate.
 
 ## Layout of the repository
 
