@@ -275,6 +275,17 @@ The own checks:
    clock_tree: PASS clk ff sinks 9224 (macro pins 13) insertion 323.9 ps skew 59.9 ps
    scan_shift: PASS, 9 chains shift 3488 cycles without error (1344 s)
 
+``flow/check_floorplan.py`` passes every item on the placed database. On the
+final database the chains trace through the hold cells and pass, and the nine
+hold-buffer strip items fail, since the clock-tree stage removes the strips
+before hold repair, as it must; the check is meant for the placed database.
+
+.. code-block:: text
+
+   PASS  scan chains                  9 chains over 9300 of 9300 scan flip-flops, 0 faults
+   PASS  chains by clock              {'clk': 8, 'pclk': 1}
+   PASS  chain balance                clk lengths 1151 to 1152, pclk lengths 89 to 89
+
 The first attempt at this sign-off run stopped its netlist checks: Yosys
 could not add cell clk_branch_0_0 to the final netlist, because a net of that
 name already existed. The clock-tree stage names each tap buffer's output net

@@ -29,7 +29,7 @@ commit 9e8f7c6.
 | target | specification | measured | run |
 |---|---|---|---|
 | function | bit-exact against the model | 12 of 12 bench runs pass on the RTL; gate-level bench passes on the synthesized and final netlists | full-1 sign-off, `bench`, `gatesim` |
-| throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles) | `bench`, figure bench_window_cycles |
+| throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles) | full-1 sign-off, `bench`, figure bench_window_cycles |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | full-1 sign-off, `mutants` |
 | coverage | 90% of lines and branches | 100% lines, 98.9% branches | full-1 sign-off, `coverage` |
 | equivalence | final netlist equal to the synthesized one | passes (scan_en = 0) | full-1 sign-off, `equiv` |
@@ -40,12 +40,12 @@ commit 9e8f7c6.
 | routing and DRC | no marker | 21 routing and 23 DRC markers, all on the clock trunk | full-1 sign-off, `routing`, `drc` |
 | LVS, grid, IR drop | clean, static drop at most 2% | pass, drop 1.92% | full-1 sign-off, `lvs`, `grid`, `ir` |
 | crossings | every crossing with its scheme | 9 of 9 | full-1 sign-off, `crossings` |
-| utilization | 54% at the floorplan | 53.8% of a 178.74 um square core; 59.7% after global route | full-1, floorplan check |
-| placed size | about 50,000 cells | 79,291 cells after global route, 11,941 of them hold cells | full-1 |
-| hold cells | 5,000 to 7,000 | 11,941, 8,687 of them on scan inputs | full-1 |
-| scan | 8 clk chains and 1 pclk chain, balanced, by placement | 8 of 1,151 to 1,152 and 1 of 89, stitched by location | full-1, floorplan check |
-| SLVT share | at most 28% of cells | 14.3% at synthesis, 10.8% after global route | full-1, scripts/slvt_share.py |
-| flip-flops behind clock gates | at least 90% | 96.1% (8,934 of 9,300) | full-1, scripts/gating_share.py |
+| utilization | 54% at the floorplan | 53.8% of a 178.74 um square core; 59.7% in the final layout | full-1, scripts/utilization.py and sign-off `placement` |
+| placed size | about 50,000 cells | 79,291 cells in the final layout, 11,941 of them hold cells | full-1 sign-off, `placement` |
+| hold cells | 5,000 to 7,000 | 11,941, 8,687 of them on scan inputs | full-1, runs/full-1.rst |
+| scan | 8 clk chains and 1 pclk chain, balanced, by placement | 8 of 1,151 to 1,152 and 1 of 89, stitched by location; traced on the placed and the final database | full-1, flow/check_floorplan.py |
+| SLVT share | at most 28% of cells | 14.3% at synthesis, 10.8% in the final layout | full-1, scripts/slvt_share.py |
+| flip-flops behind clock gates | at least 90% | 96.1% (8,934 of 9,300) | full-1, scripts/gating_share.py on the final netlist |
 | unknown control outputs after reset | none | none (Icarus) | full-1, scripts/four_state_sim.py |
 | scan shift | a pattern through every chain of the final netlist | all 9 chains, 3,488 cycles | full-1, scripts/scan_shift.py |
 | idle and half-rate power | at most 15% and 60% of full load | idle 11.9%, half rate 57.2% of standard-cell power (3.06, 14.68 and 25.68 mW at TT); 73.5 mW in all at full load with the macros | full-1, scripts/power_ratios.py |
