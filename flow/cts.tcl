@@ -26,10 +26,11 @@ proc is_register_clock {iterm} {
 }
 
 # Buffer that takes over some loads of a net
+# The output net takes the buffer's name with a suffix, since Verilog keeps nets and instances in one name space.
 proc add_buffer {master name location net loads} {
   global block dbu
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
@@ -37,19 +38,15 @@ proc add_buffer {master name location net loads} {
     $iterm disconnect
     $iterm connect $output
   }
-  lassign $location x y
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
+  place_at $buffer $location
   return $output
 }
 
-# Net that the only load of a net drives
-proc driven_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [[[$iterm getInst] findITerm Y] getNet]
-    }
-  }
+proc place_at {inst location} {
+  global dbu
+  lassign $location x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
 }
 
 proc position {iterm} {
@@ -59,6 +56,25 @@ proc position {iterm} {
     lassign [[$iterm getInst] getLocation] x y
   }
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Split pins into leaves by halving
+# Each set is cut at the median of its longer side until it holds no more than the limit and spans no more
+# than the given width and height together, so that every leaf is compact.
+proc leaves {pins limit span} {
+  set points [lmap iterm $pins {list {*}[position $iterm] $iterm}]
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $pins] <= $limit && ([llength $pins] == 1 || $width + $height <= $span)} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaves [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [leaves [lrange $sorted $half end] $limit $span]]
 }
 
 # Group points by k-means
@@ -121,40 +137,20 @@ proc centroid {points} {
 }
 
 # Taps of the upper tree
-# A tap is a clock gate, a group buffer or a macro buffer. Below it the walk follows buffers and gates to the
-# register and macro clock pins.
+# A tap is a clock gate, a group buffer or a macro buffer, and drives its sinks directly.
 proc tap_sinks {inst} {
   set found {}
-  set nets {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      set master [[$load getMaster] getName]
-      set outputs [lmap output [$load getITerms] {
-        expr {[$output isOutputSignal] && [$output getNet] ne "NULL" ? $output : [continue]}
-      }]
-      set passes [expr {[llength $outputs] > 0 && ![[$load getMaster] isBlock]}]
-      if {$passes && ![string match {*DFF*} $master] && ![string match {SDF*} $master]} {
-        foreach output $outputs {
-          lappend nets [$output getNet]
-        }
-      } else {
-        lappend found "[$load getName]/[[$iterm getMTerm] getName]"
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend found "[[$load getInst] getName]/[[$load getMTerm] getName]"
       }
     }
   }
   return $found
 }
 
-# Clock gates, group buffers and macro buffers
 proc tap_list {} {
   set block [ord::get_db_block]
   set taps {}
@@ -210,20 +206,6 @@ proc tap_latencies {} {
   return $result
 }
 
-# LVT clock gates
-# Synthesis maps the clock_gate wrapper to the RVT ICGx4, and the tree budget counts on LVT.
-set lvt_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-set gates {}
-foreach inst [$block getInsts] {
-  if {[is_clock_gate $inst]} {
-    if {[[$inst getMaster] getName] eq "ICGx4_ASAP7_75t_R"} {
-      $inst swapMaster $lvt_gate
-    }
-    lappend gates $inst
-  }
-}
-progress "[llength $gates] clock gates in LVT"
-
 # Detach the macro clock pins
 set macro_pins {}
 foreach clock {clk pclk} {
@@ -237,52 +219,76 @@ foreach clock {clk pclk} {
 }
 progress "[llength $macro_pins] macro clock pins detached"
 
-# Fixed buffer below each gate
-# Each gate moves to the centre of its registers, with its fixed buffer beside it, so that the local tree
-# starts among its sinks; the gate then drives one buffer input whatever the size of its group. The master is
-# kept out of the tree's buffer list.
-set fixed_buffer BUFx24_ASAP7_75t_L
-set local_nets {}
-foreach gate $gates {
-  set net [[$gate findITerm GCLK] getNet]
-  set centre [centroid [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [position $iterm] : [continue]}}]]
-  $gate setLocation [expr {round([lindex $centre 0] * $dbu)}] [expr {round([lindex $centre 1] * $dbu)}]
-  lassign [$gate getLocation] x y
-  insert_buffer -buffer_cell $fixed_buffer -net [$net getName] -buffer_name "[$gate getName]_fixed" \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  lappend local_nets [driven_net [[$gate findITerm GCLK] getNet]]
+# Clock gates at their leaves
+# Each gate's registers are split into compact leaves of at most 24 within 30 um of width and height together,
+# and every leaf gets a copy of the gate at its centre, in SLVT, with the same clock, enable and test enable.
+# The gate then drives its leaf directly, with no buffer between it and the registers.
+set leaf_limit 24
+set leaf_span 30
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    lappend gates $inst
+  }
 }
-progress "[llength $gates] fixed buffers under the gates"
+set copies 0
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set index 0
+  foreach leaf [leaves $sinks $leaf_limit $leaf_span] {
+    set centre [centroid [lmap iterm $leaf {position $iterm}]]
+    if {$index == 0} {
+      place_at $gate $centre
+    } else {
+      set name "[$gate getName]_leaf_$index"
+      set copy [odb::dbInst_create $block $gate_master $name]
+      foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$copy findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block ${name}_out]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $leaf {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      place_at $copy $centre
+      incr copies
+    }
+    incr index
+  }
+}
+progress "[llength $gates] clock gates in SLVT with $copies leaf copies"
 
-# Ungated groups
-# Registers on the clock port itself are split by place into groups of about 80, each behind a buffer that
-# serves as a tap like a clock gate.
-set group_size 80
-set group_buffer BUFx24_ASAP7_75t_L
+# Ungated leaves
+# Registers on the clock port itself are split the same way, each leaf behind a buffer at its centre.
+set group_buffer BUFx12f_ASAP7_75t_SL
 foreach clock {clk pclk} {
   set net [[$block findBTerm $clock] getNet]
   set pins {}
-  set points {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [is_register_clock $iterm] && ![is_clock_gate [$iterm getInst]]} {
       lappend pins $iterm
-      lappend points [position $iterm]
     }
   }
-  set count [expr {([llength $pins] + $group_size - 1) / $group_size}]
   set index 0
-  foreach group [cluster $points $count] {
-    set centre [centroid [lmap i $group {lindex $points $i}]]
-    set name ${clock}_group_$index
-    lappend local_nets [add_buffer $group_buffer $name $centre $net [lmap i $group {lindex $pins $i}]]
-    puts [format "cts: %s %d registers at (%.1f, %.1f)" $name [llength $group] {*}$centre]
+  foreach leaf [leaves $pins $leaf_limit $leaf_span] {
+    set centre [centroid [lmap iterm $leaf {position $iterm}]]
+    add_buffer $group_buffer ${clock}_group_$index $centre $net $leaf
     incr index
   }
+  progress "$index ungated leaves on $clock"
 }
 
 # Macro clock buffers
 # Each macro gets a buffer of its own at its clock pin, a tap of the upper tree like a clock gate.
-set macro_buffer BUFx12f_ASAP7_75t_L
+set macro_buffer BUFx12f_ASAP7_75t_SL
 set macro_groups {}
 foreach item $macro_pins {
   lassign $item clock inst mterm
@@ -291,24 +297,15 @@ foreach item $macro_pins {
 dict for {key mterms} $macro_groups {
   lassign $key clock inst
   set name "[$inst getName]_clock"
-  lassign [position [$inst getITerm [lindex $mterms 0]]] x y
-  set net [add_buffer $macro_buffer $name [list $x $y] [[$block findBTerm $clock] getNet] {}]
+  set net [add_buffer $macro_buffer $name [position [$inst getITerm [lindex $mterms 0]]] \
+    [[$block findBTerm $clock] getNet] {}]
   foreach mterm $mterms {
     [$inst getITerm $mterm] connect $net
   }
-  puts [format "cts: %s clocked by %s at (%.1f, %.1f)" [$inst getName] $name $x $y]
 }
 global_connect
 detailed_placement
-progress "groups, fixed and macro buffers placed"
-
-# Local trees
-# Only the nets below the taps get a tree from the builder, which then leaves the upper tree and its balance
-# to this script.
-set tree_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable \
-  -sink_clustering_size 12 -sink_clustering_max_diameter 20 -dont_use_dummy_load -clk_nets [join [lmap net $local_nets {$net getName}] " "]
-progress "local trees built"
+progress "leaves placed"
 
 # Flip-flop centre
 set sum_x 0.0
@@ -326,14 +323,17 @@ set centre_x [expr {$sum_x / $flops}]
 set centre_y [expr {$sum_y / $flops}]
 
 # Upper trees
-# A trunk of LVT buffers along an L from the clk pin to the flip-flop centre, then two levels of branch
-# buffers, 16 at the centres of their taps and 4 above those. pclk has one buffer at its pin and one branch.
-# The nets are repaired for length here, ahead of the balance.
-set trunk_buffer BUFx24_ASAP7_75t_L
-set branch_count(clk) {16 4}
+# A trunk of SLVT buffers runs straight from the clk pin to the flip-flop centre, and two levels of branch
+# buffers fan out from there to the taps. The lower level splits the taps by halving, at most 14 a buffer
+# within 80 um, which holds the slew at the gates' clock pins; the upper one groups those buffers by k-means. pclk has one buffer at its pin and
+# one branch.
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set branch_count(clk) {0 16}
+set branch_limit 14
+set branch_span 80
 set branch_count(pclk) 1
-set branch_buffers(clk) {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set branch_buffers(pclk) BUFx24_ASAP7_75t_L
+set branch_buffers(clk) {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set branch_buffers(pclk) BUFx24_ASAP7_75t_SL
 set trunk_nets {}
 foreach clock {clk pclk} {
   set port [$block findBTerm $clock]
@@ -343,9 +343,11 @@ foreach clock {clk pclk} {
   set start_y [expr {max($pin_y, [$core yMin]) / double($dbu)}]
   set points [list [list $start_x $start_y]]
   if {$clock eq "clk"} {
-    lappend points [list $start_x $centre_y]
+    lappend points [list [expr {($start_x + $centre_x) / 2}] [expr {($start_y + $centre_y) / 2}]]
     lappend points [list $centre_x $centre_y]
   }
+  set points_trunk $points
+  set tap_box [dict create]
   set index 0
   set net [$port getNet]
   foreach point $points {
@@ -363,23 +365,56 @@ foreach clock {clk pclk} {
       lappend points [position $iterm]
     }
   }
+  set boxes [lmap point $points {list {*}$point {*}$point}]
   set level 0
   foreach count $branch_count($clock) master $branch_buffers($clock) {
     set index 0
     set branches {}
     set branch_points {}
-    foreach group [cluster $points $count] {
+    set branch_boxes {}
+    if {$level == 0 && $clock eq "clk"} {
+      set groups [lmap leaf [leaves $taps $branch_limit $branch_span] {lmap iterm $leaf {lsearch -exact $taps $iterm}}]
+    } else {
+      set groups [cluster $points $count]
+    }
+    foreach group $groups {
       set centre [centroid [lmap i $group {lindex $points $i}]]
       set name ${clock}_branch_${level}_$index
-      set output [add_buffer $master $name $centre $net [lmap i $group {lindex $taps $i}]]
+      add_buffer $master $name $centre $net [lmap i $group {lindex $taps $i}]
       lappend branches [[$block findInst $name] findITerm A]
       lappend branch_points $centre
-      puts [format "cts: %s %d loads at (%.1f, %.1f)" $name [llength $group] {*}$centre]
+      set box [lindex $boxes [lindex $group 0]]
+      foreach i $group {
+        lassign [lindex $boxes $i] x0 y0 x1 y1
+        set box [list [expr {min([lindex $box 0], $x0)}] [expr {min([lindex $box 1], $y0)}] \
+          [expr {max([lindex $box 2], $x1)}] [expr {max([lindex $box 3], $y1)}]]
+      }
+      lappend branch_boxes $box
+      dict set tap_box $name $box
       incr index
     }
+    puts "cts: $clock branch level $level, $index buffers"
     set taps $branches
     set points $branch_points
+    set boxes $branch_boxes
     incr level
+  }
+
+  # Move the branches onto the shortest paths
+  # Going down from the trunk, each branch buffer moves to the point of its taps' bounding box nearest its
+  # driver. Every tap is then reached along a path no longer than its distance from the trunk's end.
+  set drivers [list [list [$block findInst ${clock}_trunk_[expr {[llength $points_trunk] - 1}]] [lindex $points_trunk end]]]
+  while {[llength $drivers] > 0} {
+    lassign [lindex $drivers 0] driver place
+    set drivers [lrange $drivers 1 end]
+    foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![dict exists $tap_box [$load getName]]} continue
+      lassign [dict get $tap_box [$load getName]] x0 y0 x1 y1
+      set point [list [expr {min(max([lindex $place 0], $x0), $x1)}] [expr {min(max([lindex $place 1], $y0), $y1)}]]
+      place_at $load $point
+      lappend drivers [list $load $point]
+    }
   }
 }
 detailed_placement
@@ -390,11 +425,14 @@ detailed_placement
 progress "upper trees placed"
 
 # Balance the taps
-# Each tap gets a chain of delay buffers at its input, so that the middle of its sinks' arrivals at SS
-# meets that of the latest tap of its clock. A first round counts a stage generously, the second tops up with
-# the delay measured in the first.
+# Each tap gets a chain of delay buffers at its input, so that its latest sink at SS meets the latest sink of
+# its clock. Balancing the latest sinks rather than the middles keeps chains off the latest path. A first round
+# counts a stage generously. The second tops up with the delay that each tap's own chain gave in the first, but
+# no less than the average, and taps without a chain count the largest stage seen, so that neither round goes
+# past the latest sink.
 set delay_buffer BUFx2_ASAP7_75t_L
 set stage_delay 25
+set tap_stage [dict create]
 set added 0
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
@@ -404,54 +442,69 @@ for {set round 0} {$round < 2} {incr round} {
   }
   foreach item $latencies {
     lassign $item inst arrival low high count clock
-    set middle [expr {($low + $high) / 2}]
-    if {$latest($clock) eq "" || $middle > $latest($clock)} {
-      set latest($clock) $middle
+    if {$latest($clock) eq "" || $high > $latest($clock)} {
+      set latest($clock) $high
     }
   }
   set stages 0
   set counts {}
   foreach item $latencies {
     lassign $item inst arrival low high count clock
-    set short [expr {$latest($clock) - ($low + $high) / 2}]
-    set count [expr {$round == 0 ? int($short / $stage_delay) : int(round($short / $stage_delay))}]
-    dict set counts [$inst getName] $count
+    set name [$inst getName]
+    set step [expr {[dict exists $tap_stage $name] ? [dict get $tap_stage $name] : $stage_delay}]
+    set count [expr {int(($latest($clock) - $high) / $step)}]
+    dict set counts $name $count
     set input [tap_input $inst]
     lassign [$inst getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
-      add_buffer $delay_buffer "[$inst getName]_delay_$added" [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] [$input getNet] [list $input]
+      add_buffer $delay_buffer "${name}_delay_$added" [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        [$input getNet] [list $input]
       incr added
       incr stages
     }
   }
   detailed_placement
-  puts [format "cts: balance round %d, %d delay buffers, latest middles clk %.1f pclk %.1f ps" $round $stages $latest(clk) $latest(pclk)]
+  puts [format "cts: balance round %d, %d delay buffers, latest sinks clk %.1f pclk %.1f ps" $round $stages $latest(clk) \
+    $latest(pclk)]
   if {$round == 0 && $stages > 0} {
     estimate_parasitics -placement
     set gained 0.0
     set inserted 0
+    set largest 0.0
     foreach item $latencies after [tap_latencies] {
-      set count [dict get $counts [[lindex $item 0] getName]]
+      set name [[lindex $item 0] getName]
+      set count [dict get $counts $name]
       if {$count == 0} continue
-      set gained [expr {$gained + ([lindex $after 2] + [lindex $after 3] - [lindex $item 2] - [lindex $item 3]) / 2}]
+      set gain [expr {[lindex $after 3] - [lindex $item 3]}]
+      dict set tap_stage $name [expr {$gain / $count}]
+      set largest [expr {max($largest, $gain / $count)}]
+      set gained [expr {$gained + $gain}]
       incr inserted $count
     }
-    set stage_delay [expr {$gained / $inserted}]
-    puts [format "cts: %.1f ps a delay stage" $stage_delay]
+    set average [expr {$gained / $inserted}]
+    dict for {name step} $tap_stage {
+      dict set tap_stage $name [expr {max($step, $average)}]
+    }
+    set stage_delay [expr {min($largest, 1.5 * $average)}]
+    puts [format "cts: %.1f ps a delay stage on average, %.1f at most" $average $largest]
   }
 }
 
 # Trunk rule
-# Double width and spacing on the clock layers. The global router has no layer range of a net's own, so the
-# trunk routes on M4 to M7 like every clock net, not on M7 alone.
-if {[catch {
-  create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
-  foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
-} message]} {
-  puts "cts: trunk rule not applied: $message"
+# Double spacing at the default width on the clock layers. ASAP7's width rules allow no double-width wire on M4
+# to M7, and the global router has no layer range of a net's own, so the trunk routes on M4 to M7 like every
+# clock net.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
+
+# Scan chains by leaf
+# Restitched now that every register has its leaf, so that nearly every shift link stays under one leaf
+# and needs no hold delay.
+set scan_by_leaf 1
+source $script_dir/scan_stitch.tcl
+progress "scan chains restitched by leaf"
 
 # Constraints again with the tree built
 # The port budgets count from the mean clock arrival at the registers once the tree is there.
@@ -462,6 +515,7 @@ estimate_parasitics -placement
 report_clock_latency -clocks {clk pclk} -scenes ss
 report_clock_latency -clocks {clk pclk} -scenes ff
 progress "tree timed"
+write_db $flow_dir/4_cts_tree.odb
 
 # Electrical repair with the test ports free
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -503,7 +557,7 @@ set cells_before [llength [$block getInsts]]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_input_delay 0 -clock clk [get_ports {scan_en test_mode}]
 set_false_path -hold -from [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 5
+repair_hold 5
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 progress "hold repair done, $hold_buffers cells added"

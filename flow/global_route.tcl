@@ -127,7 +127,7 @@ progress "setup repair done"
 # Repair hold at FF with the shift paths
 # The 10 ps margin covers hold that a block loses when timed flat with its top.
 unset_case_analysis $test_ports
-repair_timing -hold -hold_margin 10
+repair_hold 10
 set_case_analysis 0 $test_ports
 progress "hold repair done"
 

@@ -6,6 +6,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Chains of each clock
 # Chains 0 to 7 shift on clk and chain 8 on pclk, as the shift constraints state.
 set chain_clocks {clk {0 1 2 3 4 5 6 7} pclk {8}}
+if {![info exists scan_by_leaf]} {
+  set scan_by_leaf 0
+}
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
 # Clock root of a register
@@ -108,6 +111,41 @@ proc shorten {units} {
   return $units
 }
 
+# Order key of a flip-flop
+# Along the curve by place, or once the tree is built, by the place of its leaf's driver first, so that the
+# flip-flops of one leaf follow each other.
+proc unit_key {inst} {
+  set key [hilbert_index [centre $inst]]
+  if {$::scan_by_leaf} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    set key [expr {[hilbert_index [centre [$driver getInst]]] * $::hilbert_side * $::hilbert_side + $key}]
+  }
+  return $key
+}
+
+# Net that feeds a chain's first flip-flop
+# The scan input reaches it through its port buffer and any repair buffers.
+proc chain_head {port} {
+  set net [$port getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      set output [$inst findITerm Y]
+      if {$output ne "NULL"} {
+        set next [$output getNet]
+      }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  error "scan: no scan input found behind [$port getName]"
+}
+
 # Scan flip-flops by clock
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -162,7 +200,7 @@ dict for {clock flops} $domains {
     if {[dict exists $pairs $name]} {
       lappend unit [dict get $pairs $name]
     }
-    lappend keyed [list [hilbert_index [centre $inst]] $unit]
+    lappend keyed [list [unit_key $inst] $unit]
   }
   set units [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
 
@@ -193,7 +231,9 @@ dict for {clock flops} $domains {
       incr position
     }
 
-    set chain [shorten $chain]
+    if {!$scan_by_leaf} {
+      set chain [shorten $chain]
+    }
 
     # Start each chain at the end nearer its ports
     set input_pin [centre [$block findBTerm "scan_in\[$index\]"]]
@@ -237,6 +277,11 @@ proc remove_constant_driver {net port} {
 }
 
 # Stitch the chains
+set heads [dict create]
+foreach index [dict keys $chains] {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  dict set heads $index [expr {$scan_by_leaf ? [chain_head $port] : [$port getNet]}]
+}
 set chain_file [open $report_dir/scan_chains.txt w]
 puts $chain_file "# chain: clock, length and inversion from scan_in to scan_out"
 puts $chain_file "# flip-flop: position from scan_in, inversion at its QN, instance"
@@ -247,7 +292,7 @@ foreach index [lsort -integer [dict keys $chains]] {
   lassign [dict get $chains $index] clock flops
   set input_port [$block findBTerm "scan_in\[$index\]"]
   set output_port [$block findBTerm "scan_out\[$index\]"]
-  set previous_net [$input_port getNet]
+  set previous_net [dict get $heads $index]
   set previous_place [centre $input_port]
   set chain_wire 0.0
   set position 0
@@ -270,11 +315,16 @@ foreach index [lsort -integer [dict keys $chains]] {
   }
 
   # Drive the scan output from the last flip-flop through a buffer beside it
-  set port_net [$output_port getNet]
-  remove_constant_driver $port_net [$output_port getName]
-  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+  set buffer [$block findInst scan_out_buffer_$index]
+  if {$buffer eq "NULL"} {
+    set port_net [$output_port getNet]
+    remove_constant_driver $port_net [$output_port getName]
+    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    [$buffer findITerm A] disconnect
+  }
   [$buffer findITerm A] connect $previous_net
-  [$buffer findITerm Y] connect $port_net
   set location [[lindex $flops end] getLocation]
   $buffer setLocation [lindex $location 0] [lindex $location 1]
   $buffer setPlacementStatus PLACED
@@ -287,3 +337,26 @@ close $chain_file
 puts [format "scan: %.0f um of scan wire in all, %.0f um between flip-flops, longest link %.1f um" $total_wire \
   $flop_wire $longest_link]
 puts "scan: chains written to $report_dir/scan_chains.txt"
+
+# Buffers left without loads
+# A restitch can leave repair buffers that fed an old link with nothing to drive.
+set removed 0
+set found $scan_by_leaf
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || ![string match {BUF*} [[$inst getMaster] getName]]} continue
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 0 &&
+        [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+}
+if {$scan_by_leaf} {
+  puts "scan: $removed buffers without loads removed"
+}

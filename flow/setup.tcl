@@ -91,3 +91,13 @@ proc design_settings {} {
   source $platform/setRC.tcl
   routing_layers
 }
+
+# Hold repair with the kit's delay cells
+# The platform bars every xp cell, the hold buffers HB1xp67 to HB4xp67 among them. They give several times the
+# delay of a BUFx2 for their area, so they are freed for this repair alone.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}
