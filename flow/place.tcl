@@ -38,6 +38,30 @@ progress "global placement done"
 source $script_dir/scan_stitch.tcl
 progress "scan chains stitched"
 
+# Port buffers
+# Every input and output meets a buffer at its pin. The test ports are freed from their case analysis first,
+# since buffer_ports leaves such inputs alone. The clock ports get theirs from the clock-tree stage.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set unbuffered {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set name [$bterm getName]
+  if {$name in {clk pclk} || [$bterm getSigType] in {POWER GROUND}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set logic [lmap iterm [$net getITerms] {
+    expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+  }]
+  if {[llength $logic] > 0} {
+    lappend unbuffered $name
+  }
+}
+if {[llength $unbuffered] > 0} {
+  error "flow: ports without a buffer of their own: [join $unbuffered {, }]"
+}
+progress "port buffers inserted"
+
 # Electrical repair with the test ports free
 # The resizer leaves a net under case analysis alone, which would leave scan_en one unbuffered net across the
 # block.
