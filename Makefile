@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts global-route route final images ci-flow early check-floorplan check-floorplan-fails check-flow-fails clean-flow FORCE
+.PHONY: synth floorplan place cts global-route route eco final images ci-flow early check-floorplan check-floorplan-fails check-flow-fails clean-flow FORCE
 
 # Tools and kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -113,6 +113,15 @@ $(STAMP_DIR)/route: $(GRT_DB) FORCE
 $(ROUTE_DB): $(STAMP_DIR)/route $(GRT_DB)
 	@$(call run_stage,5_2_route,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/detail_route.tcl)
 
+# Hold ECO on the routed database
+export ECO_DB = $(FLOW_DIR)/5_3_eco.odb
+ECO_INPUTS = $(ROUTE_DB) flow/setup.tcl flow/eco.tcl $(SDC)
+eco: $(ECO_DB)
+$(STAMP_DIR)/eco: $(ROUTE_DB) FORCE
+	@$(call stamp,$@,$(ECO_INPUTS),)
+$(ECO_DB): $(STAMP_DIR)/eco $(ROUTE_DB)
+	@$(call run_stage,5_3_eco,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco.tcl)
+
 # Global route pictures
 GRT_IMAGES = $(REPORT_DIR)/5_1_grt_layout.png $(REPORT_DIR)/5_1_grt_congestion.png
 $(GRT_IMAGES) &: $(GRT_DB) flow/grt_images.tcl
@@ -121,14 +130,53 @@ $(GRT_IMAGES) &: $(GRT_DB) flow/grt_images.tcl
 # Fill, final views and GDS
 export FINAL_DB = $(FLOW_DIR)/6_final.odb
 FINAL_GDS = $(FLOW_DIR)/6_final.gds
-FINAL_INPUTS = $(ROUTE_DB) flow/setup.tcl flow/final.tcl flow/checks.tcl $(SDC)
-final: $(FINAL_GDS) $(GRT_IMAGES)
-$(STAMP_DIR)/final: $(ROUTE_DB) FORCE
+FINAL_IMAGES = $(REPORT_DIR)/6_final_layout.png $(REPORT_DIR)/6_final_clock_tree.png
+FINAL_INPUTS = $(ECO_DB) flow/setup.tcl flow/final.tcl flow/checks.tcl $(SDC)
+final: $(FINAL_GDS) $(GRT_IMAGES) $(FINAL_IMAGES)
+$(STAMP_DIR)/final: $(ECO_DB) FORCE
 	@$(call stamp,$@,$(FINAL_INPUTS),)
-$(FINAL_DB): $(STAMP_DIR)/final $(ROUTE_DB)
+$(FINAL_DB): $(STAMP_DIR)/final $(ECO_DB)
 	@$(call run_stage,6_final,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/final.tcl)
 $(FINAL_GDS): $(FINAL_DB) flow/gds.py
 	@$(call run_stage,6_gds,$(PYTHON) flow/gds.py $(FLOW_DIR)/6_final.def $@)
+
+# Pictures of the routed block and its clock tree
+$(FINAL_IMAGES) &: $(FINAL_DB) flow/final_images.tcl
+	@$(call run_stage,6_final_images,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/final_images.tcl)
+
+# Hand-off views
+# The abstract, both netlists, the SPEF and a timing model at each corner, and the SDC of each mode, under
+# $(VIEWS_DIR). make views then copies the LEF and the Liberty to the committed views/, and the sign-off run holds
+# that copy equal to the files built here.
+VIEWS_DIR = $(FLOW_DIR)/views
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+VIEW_LIBS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/dianthus_%.lib)
+VIEW_SPEFS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/dianthus_%.spef)
+VIEW_SDCS = $(VIEW_MODES:%=$(VIEWS_DIR)/dianthus_%.sdc)
+VIEW_ABSTRACT = $(VIEWS_DIR)/dianthus.lef $(VIEWS_DIR)/dianthus.v $(VIEWS_DIR)/dianthus_physical.v
+VIEW_FILES = $(VIEW_ABSTRACT) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
+.PHONY: views
+views: $(FINAL_GDS) $(VIEW_FILES)
+	@mkdir -p views
+	@cp $(VIEWS_DIR)/dianthus.lef $(VIEW_LIBS) views/
+	@echo "views: LEF and Liberty copied from $(VIEWS_DIR) to views/"
+$(VIEW_ABSTRACT) &: $(FINAL_DB) flow/setup.tcl flow/abstract.tcl
+	@mkdir -p $(VIEWS_DIR)
+	@$(call run_stage,views_abstract,VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/abstract.tcl)
+
+# The timing models are written from the functional SDC without its port drivers, which write_timing_model
+# would count into every arc.
+$(VIEWS_DIR)/func_model.sdc: $(SDC)
+	@mkdir -p $(VIEWS_DIR)
+	@sed '/^set_driving_cell /d' $< > $@
+	@if grep -n set_driving_cell $@; then echo "views: set_driving_cell left in $@"; rm $@; exit 1; fi
+$(VIEWS_DIR)/dianthus_%.lib $(VIEWS_DIR)/dianthus_%.spef: $(FINAL_DB) $(VIEWS_DIR)/func_model.sdc flow/setup.tcl flow/views.tcl
+	@$(call run_stage,views_$*,VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/func_model.sdc \
+		$(OPENROAD) -no_init -threads $(THREADS) -exit flow/views.tcl)
+$(VIEWS_DIR)/dianthus_%.sdc: flow/constraints/%.sdc $(FINAL_DB) $(VIEW_SPEFS) flow/setup.tcl flow/mode_sdc.tcl
+	@$(call run_stage,views_sdc_$*,VIEW_MODE=$* VIEW_SOURCE_SDC=$< VIEWS_DIR=$(VIEWS_DIR) \
+		$(OPENROAD) -no_init -threads $(THREADS) -exit flow/mode_sdc.tcl)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DB)
@@ -168,7 +216,7 @@ clean-flow:
 CI_DIR = build/ci
 PYTHON_TEST ?= python3
 .PHONY: ci ci-tests ci-cases ci-signoff ci-four-state
-ci: ci-tests ci-cases ci-signoff ci-four-state
+ci: ci-tests ci-cases ci-signoff ci-four-state ci-lanes
 	@$(MAKE) --no-print-directory FLOW_EFFORT=quick ci-flow early
 	@echo "ci: all steps passed"
 
@@ -191,6 +239,44 @@ ci-four-state:
 	@echo "ci: four-state simulation in Icarus"
 	$(PYTHON_TEST) scripts/four_state_sim.py --work $(CI_DIR)/four_state
 
+# Workload at other lane counts
+# A bench may not override a parameter, so each lane count builds the bench on a copy of the top level whose
+# SAD_LANES default is changed, beside every other RTL file as it stands. A run passes when the workload matches
+# and prints window_cycles 160.
+LANES_DIR ?= build/lanes
+BENCH_LANES ?= 5 10
+LANES_JOBS ?= 2
+VERILATOR ?= verilator
+LANES_RTL = $(RTL_DIR)/dianthus_pkg.sv $(filter-out $(RTL_DIR)/dianthus_pkg.sv $(RTL_DIR)/dianthus.sv,$(RTL_FILES))
+.PHONY: bench-lanes
+bench-lanes: $(BENCH_LANES:%=bench-lanes-%)
+	@echo "lanes: workload passed at SAD_LANES = $(BENCH_LANES)"
+
+bench-lanes-%: FORCE
+	@echo "lanes: building the bench at SAD_LANES=$*"
+	@rm -rf $(LANES_DIR)/$* && mkdir -p $(LANES_DIR)/$*
+	@sed 's/^\(  parameter int SAD_LANES = \)[0-9]*$$/\1$*/' $(RTL_DIR)/dianthus.sv > $(LANES_DIR)/$*/dianthus.sv
+	@grep -qx '  parameter int SAD_LANES = $*' $(LANES_DIR)/$*/dianthus.sv || \
+		{ echo "lanes: no SAD_LANES default found in $(RTL_DIR)/dianthus.sv"; exit 1; }
+	@start=$$(date +%s); \
+	$(VERILATOR) --binary -j $(LANES_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' --Mdir $(LANES_DIR)/$*/obj --top-module dianthus_tb -o bench \
+		$(sort $(wildcard tb/models/*.sv)) $(LANES_RTL) $(LANES_DIR)/$*/dianthus.sv tb/dianthus_tb.sv \
+		> $(LANES_DIR)/$*/build.log 2>&1 || \
+		{ tail -n 20 $(LANES_DIR)/$*/build.log; echo "lanes: build failed at SAD_LANES=$*"; exit 1; }; \
+	echo "lanes: running the workload at SAD_LANES=$*"; \
+	$(LANES_DIR)/$*/obj/bench +test=workload +period_ns=1.0 > $(LANES_DIR)/$*/workload.log 2>&1; \
+	grep -E '^(ERROR|FIGURE window_cycles|BENCH)' $(LANES_DIR)/$*/workload.log | sed 's/^/lanes: $*: /'; \
+	if grep -q 'BENCH FAIL' $(LANES_DIR)/$*/workload.log || ! grep -qx 'BENCH PASS' $(LANES_DIR)/$*/workload.log || \
+		! grep -qx 'FIGURE window_cycles 160' $(LANES_DIR)/$*/workload.log; then \
+		echo "lanes: SAD_LANES=$* failed, see $(LANES_DIR)/$*/workload.log"; exit 1; fi; \
+	echo "lanes: SAD_LANES=$* passed in $$(( $$(date +%s) - start )) s"
+
+.PHONY: ci-lanes
+ci-lanes:
+	@echo "ci: workload at SAD_LANES = $(BENCH_LANES)"
+	@$(MAKE) --no-print-directory -j 2 LANES_DIR=$(CI_DIR)/lanes bench-lanes
+
 # Sign-off
 # The full run of the sign-off command on the final layout, in both modes, and the project's own checks of what
 # the command does not measure. Every step runs even when an earlier one fails; the summary lists each verdict
@@ -209,7 +295,7 @@ signoff: $(FINAL_GDS) $(GRT_IMAGES)
 		tee $(SIGNOFF_DIR)/summary.txt
 	@test ! -f $(OWN_DIR)/failed
 
-signoff-run: $(FINAL_GDS)
+signoff-run: $(FINAL_GDS) $(VIEW_FILES)
 	@mkdir -p $(SIGNOFF_DIR)
 	signoff run signoff/dianthus.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/dianthus 2>&1 | \
 		tee $(SIGNOFF_DIR)/dianthus.log

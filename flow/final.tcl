@@ -4,7 +4,7 @@ source $script_dir/checks.tcl
 
 # Both corners after the tree
 read_libraries {ss ff}
-read_db $::env(ROUTE_DB)
+read_db $::env(ECO_DB)
 design_settings
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
