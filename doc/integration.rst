@@ -1,9 +1,182 @@
 Integration notes
 =================
 
-This page is for you when you place ``dianthus`` in the ISP. It covers the
-clocks, the resets, the streams' reset rule and the supply pins. Ports,
-registers and formats are in :doc:`interface`.
+``dianthus`` is one flat hard block on ASAP7, 183.06 um square, with a core
+clock (clk, 1.0 GHz), an APB clock (pclk, 200 MHz) and one supply. This page
+is for you when you place it in the ISP. Ports, registers and formats are in
+:doc:`interface`.
+
+The views and figures on this page come from run full-1, whose layout is not
+signed off: it misses hold by up to 24.6 ps at SS at a few scan and macro
+inputs, and its clock insertion is over the specification's limit (see the
+README's open items). Every view will be written again from the signed-off
+database, and each figure below names the run it comes from.
+
+Views
+-----
+
+``make views`` writes every view from the final database
+(``build/flow/6_final.odb``) and its GDS. With 4 threads it took 13 minutes
+on run full-1's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - view
+     - file
+     - content
+   * - layout
+     - ``build/flow/6_final.gds``
+     - the block with the kit's cell layouts, written by ``make final``
+   * - abstract
+     - ``views/dianthus.lef``
+     - size, pins, supply pins and obstructions (see below)
+   * - timing models
+     - ``views/dianthus_ss.lib``, ``dianthus_tt.lib``, ``dianthus_ff.lib``
+     - the functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+   * - netlist
+     - ``build/flow/views/dianthus.v``
+     - every logic cell, without fillers and tap cells
+   * - physical netlist
+     - ``build/flow/views/dianthus_physical.v``
+     - every cell with its VDD and VSS connections, for LVS at the top
+   * - parasitics
+     - ``build/flow/views/dianthus_ss.spef``, ``_tt``, ``_ff``
+     - extracted from the routed layout
+   * - constraints
+     - ``build/flow/views/dianthus_func.sdc``, ``dianthus_shift.sdc``
+     - the SDC of each mode
+   * - scan chains
+     - ``build/flow/reports/scan_chains.txt``
+     - every chain with its clock, length, inversion and flip-flops in order
+
+The committed LEF and Liberty files are copies of the ones under
+``build/flow/views``, and the sign-off run holds them equal.
+
+Each timing model is written in an OpenROAD session of its own, with only
+its corner's Liberty and parasitics loaded. The models are written from the
+functional SDC without its ``set_driving_cell`` lines, because
+``write_timing_model`` would otherwise add the driving cell's delay into
+every arc. Give the block's inputs your own drivers at the top, and they are
+counted once. scan_en and test_mode are held at 0 in the models, so use the
+netlist, the SPEF and the shift SDC to time the shift mode. The clock pins
+carry the block's insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path``, which a timer adds when the clocks are propagated.
+
+The kit has one set of extraction rules, so the three SPEF files hold the
+same parasitics. Read each with its corner (``read_spef -corner``).
+
+The SDC files are the project's own constraints with one change. The project
+finds the register from which each port budget counts with a procedure of
+its sign-off installation. In the copies, that register is named (for example
+``u_drain.u_fifo.g_slot[3].slot[62]$_DFF_P_/CLK`` for clk in the functional
+mode on full-1's layout), and the clocks are propagated. Read on full-1's
+layout with the SPEF of each corner, the functional copy gives a hold slack
+of -24.7 ps at SS, -19.4 ps at TT and -15.9 ps at FF, against -24.6, -18.9
+and -15.7 ps from the sign-off run of full-1. Note that OpenSTA passes no
+clock edge through an ICG cell whose test enable is held at 1. In the shift
+mode it therefore leaves the registers behind clock gates untimed, while the
+sign-off command times them.
+
+Pins
+----
+
+Every signal pin is a 24 nm by 84 nm rectangle at the block's edge, on M4 on
+the west and east edges and on M5 on the south edge, at a pitch of 0.24 um.
+The north edge has no pins. Bus bits ascend from bit 0 at the south end of a
+west or east group and at the west end of a south group. The positions below
+are read from the abstract of run full-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 24 50
+
+   * - edge
+     - layer
+     - pins
+     - span (um)
+     - ports, in order
+   * - west
+     - M4
+     - 1
+     - y = 2.988
+     - clk, at the south-west corner
+   * - west
+     - M4
+     - 156
+     - y = 94.428 to 131.628
+     - rst_n, s_win_tvalid, s_win_tready, s_win_tlast, s_win_tuser[23:0],
+       s_win_tdata[127:0]
+   * - east
+     - M4
+     - 155
+     - y = 50.028 to 86.988
+     - m_tile_tvalid, m_tile_tready, m_tile_tlast, m_tile_tuser[23:0],
+       m_tile_tdata[127:0]
+   * - south
+     - M5
+     - 88
+     - x = 71.148 to 92.028
+     - pclk, presetn, apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0],
+       apb_pstrb[3:0], apb_pwdata[31:0], apb_pready, apb_pslverr, apb_irq,
+       apb_prdata[31:0]
+   * - south
+     - M5
+     - 20
+     - x = 92.268 to 96.828
+     - scan_en, test_mode, scan_in[8:0], scan_out[8:0]
+
+The abstract obstructs M1 and M2 over the whole block and holds the block's
+own wires on M3 to M7 as obstructions (3,566, 4,884, 3,412, 837 and 191
+rectangles on full-1), so a router can pass over the block in the gaps. The
+block's timing was closed without wires of yours above it: if you want none,
+put a routing blockage over the block on M1 to M7. The obstructions also
+cover the supply straps on M8 and M9 and the cells' threshold-voltage layers.
+
+Supply pins and IR drop
+-----------------------
+
+The block has one supply, VDD, and one ground, VSS. Both are pins made of
+straps 1.6 um wide on M8 (east to west) and M9 (north to south), nine of each
+net on each layer at a pitch of 20 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - strap centres (um)
+     - extent (um)
+   * - VDD
+     - M9
+     - x = 17.16 + 20k, k = 0 to 8
+     - y = 2.151 to 180.909
+   * - VSS
+     - M9
+     - x = 7.16 + 20k
+     - y = 2.151 to 180.909
+   * - VDD
+     - M8
+     - y = 17.16 + 20k
+     - x = 2.16 to 180.9
+   * - VSS
+     - M8
+     - y = 7.16 + 20k
+     - x = 2.16 to 180.9
+
+M9 is the kit's top routing layer, so your grid's M9 straps must lie on the
+block's M9 straps. In the sign-off run of full-1, with the M9 straps as ideal
+sources, the static drop was 13.4 mV (1.92% of 0.70 V) on VDD, at
+u_acc_bank2, and 12.7 mV (1.81%) on VSS, at u_acc_bank1, against the
+specification's 2% on each rail. That run counted 73.55 mW at TT from the
+workload on the final netlist. Of that, 47.86 mW is macro power: each
+macro's power from its Liberty view at that activity, plus the
+specification's 1.5 mW for each 256x128 or 64x256 macro (five of them) and
+1.0 mW for each 128x64 macro (four), 11.5 mW in all. Your grid's drop to the
+block's straps adds to these figures, so the ISP's own share of the drop
+must be budgeted with them.
 
 Clocks
 ------
@@ -17,14 +190,214 @@ Clocks
    * - clk
      - 1.0 GHz
      - root off the south-west corner; the pin is at the south-west corner of
-       the block. Insertion delay inside the block is at most 350 ps and skew
-       at most 80 ps, so you can balance it with the ISP's other blocks
+       the block
    * - pclk
      - 200 MHz
      - asynchronous to clk; every crossing is synchronized inside the block
 
 In scan shift both clocks run at 100 MHz with scan_en and test_mode at 1. In
 functional mode tie scan_en and test_mode to 0.
+
+The specification allows at most 350 ps of insertion delay and 80 ps of skew
+inside the block at every corner, so that you can balance clk with the ISP's
+other blocks. The figures below are the latest and the spread of the arrival
+at every clock sink, macro clock pins included, measured by
+``scripts/clock_tree.py`` on full-1's final database with its extracted
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion (ps)
+     - skew (ps)
+     - run
+   * - clk
+     - SS
+     - 483.2
+     - 68.6
+     - full-1
+   * - clk
+     - TT
+     - 381.5
+     - 60.7
+     - full-1
+   * - clk
+     - FF
+     - 323.9
+     - 59.9
+     - full-1
+   * - pclk
+     - SS
+     - 185.8
+     - 16.4
+     - full-1
+   * - pclk
+     - TT
+     - 136.8
+     - 11.2
+     - full-1
+   * - pclk
+     - FF
+     - 109.5
+     - 8.3
+     - full-1
+
+Run full-1 misses the insertion limit for clk at SS and TT. The table for the
+signed-off run is still open, and is to be filled from the same script on
+that run's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion (ps)
+     - skew (ps)
+     - run
+   * - clk
+     - SS, TT, FF
+     - open
+     - open
+     - signed-off run
+   * - pclk
+     - SS, TT, FF
+     - open
+     - open
+     - signed-off run
+
+Port budgets
+------------
+
+Each port budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. The SDC names a register near that mean as
+the reference pin of every input and output delay. When your registers at an
+interface are clocked at the block's mean arrival, the budget below is the
+time that your side may use, and the block takes the rest of the period. The
+sign-off run of full-1 measured these mean arrivals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - run
+   * - clk
+     - 414.9
+     - 320.9
+     - 266.6
+     - full-1 sign-off
+   * - pclk
+     - 160.2
+     - 119.3
+     - 96.5
+     - full-1 sign-off
+
+The budgets are equal in both modes, apart from the scan ports. Every input
+is driven by BUFx2_ASAP7_75t_R in the SDC, clocks and resets included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 14 14 12
+
+   * - interface
+     - ports
+     - clock
+     - input delay, min and max (ps)
+     - output delay, min and max (ps)
+     - output load (fF)
+   * - window stream
+     - s_win_tvalid, s_win_tdata, s_win_tuser, s_win_tlast (in), s_win_tready
+       (out)
+     - clk
+     - 0 and 400
+     - 0 and 400
+     - 4
+   * - tile stream
+     - m_tile_tready (in), m_tile_tvalid, m_tile_tdata, m_tile_tuser,
+       m_tile_tlast (out)
+     - clk
+     - 0 and 500
+     - 0 and 500
+     - 10
+   * - APB
+     - apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata, apb_pstrb
+       (in), apb_prdata, apb_pready, apb_pslverr, apb_irq (out)
+     - pclk
+     - 0 and 2,250
+     - 0 and 2,250
+     - 10
+   * - scan chains 0 to 7
+     - scan_in[7:0], scan_out[7:0]
+     - clk
+     - 0 and 500 (shift: 0 and 3,000)
+     - 0 and 500 (shift: 0 and 3,000)
+     - 10
+   * - scan chain 8
+     - scan_in[8], scan_out[8]
+     - pclk
+     - 0 and 500 (shift: 0 and 3,000)
+     - 0 and 500 (shift: 0 and 3,000)
+     - 10
+   * - resets
+     - rst_n, presetn
+     - none
+     - 0, then bounded (see below)
+     -
+     -
+
+Timing exceptions
+-----------------
+
+Every exception in the two SDC files is listed here with its reason. Both
+modes also derate cell and net delays by 5% early and late, and the SRAM
+macros' cell delays by 10%, because their views are typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - mode
+     - exception
+     - reason
+   * - func
+     - case analysis 0 on scan_en and test_mode
+     - scan shift and the reset synchronizers' bypass are timed in the shift
+       mode
+   * - func
+     - max delay 1,000 ps from rst_n and presetn, ignoring clock latency, and
+       no hold check
+     - both resets are asynchronous and enter only reset synchronizers, so
+       each is bounded by one clk period
+   * - func
+     - max delay 1,000 ps from pclk to clk, ignoring clock latency, and no
+       hold check
+     - every such path ends at the request synchronizer or at a core register
+       that loads the held address and data only after the synchronized
+       request
+   * - func
+     - max delay 1,000 ps from clk to pclk, ignoring clock latency, and no
+       hold check
+     - every such path ends at the acknowledge or interrupt synchronizer or
+       at a bridge register that loads the held read data and error bit only
+       after the synchronized acknowledge
+   * - shift
+     - case analysis 1 on scan_en and test_mode
+     - every scan flip-flop takes its scan input, every clock gate is open and
+       the reset synchronizers are bypassed
+   * - shift
+     - max delay 10,000 ps from rst_n and presetn, ignoring clock latency,
+       and no hold check
+     - with the synchronizers bypassed the resets reach the registers
+       directly, and the tester holds them through the shift
+   * - shift
+     - max delay 10,000 ps between pclk and clk both ways, ignoring clock
+       latency, and no hold check
+     - no chain crosses between the clocks, and every other such path ends at
+       a synchronizer or at a register that loads held data
 
 Resets
 ------
@@ -43,10 +416,58 @@ window.
 presetn resets only the APB bridge and its handshake. Windows and tiles flow on
 while it is low, and no register changes.
 
-Power pins
-----------
+Scan chains
+-----------
 
-The block has one supply, VDD, and one ground, VSS, on M8 and M9 straps that
-form its supply pins. Connect them from the ISP's grid on M9. The static drop
-inside the block is held to 2% of the supply on each rail, so the ISP's own
-drop to the block's pins adds to that figure.
+The block is full scan, with eight chains on clk and one on pclk, stitched
+by placement. ASAP7's scan flip-flop has only an inverted output, so every
+stage inverts. The inversion below is that of the whole chain, from scan_in
+to scan_out. The chains of run full-1 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length
+     - inversion
+   * - 0, 1, 2
+     - clk
+     - 1,152
+     - none
+   * - 3 to 7
+     - clk
+     - 1,151
+     - inverted
+   * - 8
+     - pclk
+     - 89
+     - inverted
+
+To shift, hold scan_en and test_mode at 1 and rst_n and presetn at 1, and run
+both clocks at up to 100 MHz. Apply each chain's next bit to its scan_in
+before the rising edge of the chain's clock. A bit comes out on the chain's
+scan_out after as many rising edges as the chain is long, inverted if the
+chain inverts, so 1,152 cycles empty every chain. In the functional mode each
+scan_out follows the last flip-flop of its chain, so leave it unconnected or
+ignore it.
+
+``scripts/scan_shift.py`` runs this on a netlist in Icarus Verilog: it
+shifts alternating and then random bits through every chain listed in the
+chain file and compares what comes out. On full-1's final netlist all nine
+chains shifted 3,488 cycles without error:
+
+.. code-block:: text
+
+   python3 scripts/scan_shift.py build/flow/6_final.v build/flow/reports/scan_chains.txt
+
+Estimates
+---------
+
+The kit's SRAM macros have typical views only. The same view serves every
+corner, with the 10% derate above, so every timing figure that involves a
+macro is an estimate: the setup and hold of macro inputs, paths from macro
+outputs, the 13 macro clock pins in the insertion and skew figures, and the
+timing models at SS and FF. Macro power is the typical view's figure plus the
+specification's per-macro addition, so the power figures and the static drop
+above are estimates too.
