@@ -11,9 +11,10 @@ entries, each a 25-bit sum and a 14-bit weight total, for the ISP's normalizer
 to divide.
 
 The block is one flat level, ``dianthus``, on ASAP7 at 1.0 GHz at the SS
-corner. It holds about 50,000 placed cells and nine SRAM macros. The ports,
-registers and stream formats are given in :doc:`interface`; this document
-gives the function, the pipeline, the memories, the clocks and the floorplan.
+corner. It holds about 63,000 cells at synthesis and nine SRAM macros. The
+ports, registers and stream formats are given in :doc:`interface`; this
+document gives the function, the pipeline, the memories, the clocks and the
+floorplan.
 
 Function
 --------
@@ -148,42 +149,93 @@ Units and pipeline
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 15
+   :widths: 22 63
 
    * - unit
      - job
-     - planned cells
    * - ingest
      - accepts window beats, writes the window store, forms luma rows and
        writes the luma store, checks framing, runs the tile sequencer
-     - 3,000
    * - matcher
      - SAD_LANES lanes of 16 absolute differences with an adder tree, the
        reference row bank, 25 SAD accumulators, the best-displacement search
-     - 21,000 at 5 lanes
    * - weight unit
      - SAD normalizer and tile-weight lookup, four robustness lookups, four
        pair-weight multipliers
-     - 4,000
    * - accumulator
      - window-store reader with column alignment, pair sums, reference reads,
        four entry lanes with multiplier and read-modify-write
-     - 13,000
    * - drain
      - reads finished tiles from the banks and sends the tile stream through
        its output FIFO
-     - 1,500
    * - registers and APB bridge
      - configuration, tables, status, interrupt, the handshake to the core
-     - 3,500
    * - clock, reset and test
      - clock-gate, synchronizer and reset wrappers, scan ports
-     - 500
+
+Planned size
+~~~~~~~~~~~~
 
 SAD_LANES is the sizing parameter, 3 to 10. It is set once, after the first
 synthesis and placement, to the value whose projected placed count after the
-clock tree and repair comes nearest 50,000. The choice and its figures are in
-the sizing record under ``runs/``.
+clock tree and repair comes nearest 50,000. Every lane count came out above
+that at synthesis, so SAD_LANES is 3, the nearest. The choice and its figures
+are in the sizing record under ``runs/``.
+
+The architecture estimated the block at about 50,000 placed cells, from the
+unit estimates below (46,500 in all, with the matcher at five lanes). The plan
+follows the count that synthesis measures at three lanes, about 63,000 cells.
+The weight unit and the drain account for most of the difference. Function is
+neither cut nor padded to meet the estimate. The measured counts are from the
+synthesis of run full-1 (cells by unit, macros not counted). Clock-gate cells
+are counted in the unit that they gate. The clock, reset and test row holds
+the reset synchronizers and the cells that synthesis leaves at the top level,
+161 of them output port buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 20 26
+
+   * - unit
+     - estimate
+     - plan
+     - full-1, synthesis
+   * - ingest
+     - 3,000
+     - 4,000
+     - 4,039
+   * - matcher
+     - 21,000 at 5 lanes
+     - 27,400 at 3 lanes
+     - 27,370
+   * - weight unit
+     - 4,000
+     - 14,900
+     - 14,892
+   * - accumulator
+     - 13,000
+     - 8,700
+     - 8,723
+   * - drain
+     - 1,500
+     - 4,100
+     - 4,068
+   * - registers and APB bridge
+     - 3,500
+     - 3,300
+     - 3,321
+   * - clock, reset and test
+     - 500
+     - 600
+     - 608
+   * - total
+     - 46,500
+     - 63,000
+     - 63,021
+
+Placement adds about 3% in repair buffers and taps, and the clock tree and
+hold repair come on top. The final layout of run full-1 holds 79,291 cells,
+11,941 of them hold cells.
 
 Slot schedule
 ~~~~~~~~~~~~~
@@ -550,33 +602,53 @@ Clock tree
 ----------
 
 The clock root lies off the south-west corner, and most flip-flops sit with
-the matcher and accumulator, centred near (80, 80). A trunk of LVT buffers on
-M7, with double width and double spacing, runs from the clk pin to that centre,
-where a balanced tree feeds the taps. A tap is a clock gate, a buffer for a
-group of about 80 ungated registers, or a buffer at a macro clock pin. Each
-gate sits at the centre of its registers and drives one fixed buffer, so that
-its delay does not depend on its group. Below each tap the tree builder makes
-a local tree of clusters of at most 12 sinks within 20 um. The taps are then
-balanced with delay buffers, so that the middle of each tap's arrivals meets
-the latest one.
+the matcher and accumulator, centred near (92, 84). Every register is clocked
+from a leaf: a compact group of at most 24 registers within 30 um of width and
+height together, driven directly by a clock gate or, for ungated registers, by
+a BUFx12f. A gate whose registers spread wider is copied once for each leaf,
+with the same clock, enable and test enable, so that no buffer stands between
+a gate and its registers. Each macro clock pin has a BUFx12f of its own. These
+leaf drivers are the taps of the upper tree.
+
+A trunk of three SLVT BUFx24 runs straight from the clk pin to the flip-flop
+centre, on M4 to M7 at double spacing. Two levels of SLVT branch buffers fan
+out from there. The lower one splits the taps by halving, at most 14 taps a
+BUFx16f within 80 um of width and height together, and the upper one groups
+those buffers under 16 BUFx24 by k-means. Each branch buffer stands at
+the point of its taps' bounding box nearest its driver, so that every tap is
+reached along a path no longer than its Manhattan distance from the trunk's
+end. The taps are balanced with chains of BUFx2 at their inputs, so that the
+latest sink of every tap meets the latest sink of the clock. pclk has one
+buffer at its pin and one branch.
+
+The budget below is the late arrival at SS with clock wires estimated on M5,
+stage by stage along the latest path. Each stage is a buffer or gate with the
+wire that it drives.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - budget at SS
-   * - trunk, pin to centre
+   * - port and trunk, pin to the centre buffer
      - 100 ps
-   * - balanced tree to the gate taps
-     - 95 ps
-   * - gate and its fixed buffer
+   * - centre buffer to the 16 upper branch buffers
+     - 70 ps
+   * - upper branch to the lower branch buffers
+     - 50 ps
+   * - lower branch to the taps
+     - 40 ps
+   * - tap to its registers
      - 45 ps
-   * - local tree below the gate
-     - 90 ps
-   * - total, against 350 ps
-     - 330 ps
+   * - balance chain on the latest path
+     - 0 ps
+   * - margin for extraction and repair
+     - 45 ps
+   * - total
+     - 350 ps
 
-Skew is held to 80 ps over every sink, macros included, at every corner.
+Skew is held to 80 ps over every sink, macros included, at every corner, and
+clock-pin slew to 60 ps at TT.
 
 Timing budgets
 --------------

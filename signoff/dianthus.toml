@@ -150,6 +150,68 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flip-flop for its scan twin and links the chains after synthesis"
 
+# Port bits that the interface leaves unused
+
+# Tile stream padding
+[[allow]]
+what = "constant_output"
+names = [
+    "m_tile_tdata[39]", "m_tile_tdata[40]", "m_tile_tdata[41]", "m_tile_tdata[42]",
+    "m_tile_tdata[43]", "m_tile_tdata[44]", "m_tile_tdata[45]", "m_tile_tdata[46]",
+    "m_tile_tdata[47]", "m_tile_tdata[48]", "m_tile_tdata[49]", "m_tile_tdata[50]",
+    "m_tile_tdata[51]", "m_tile_tdata[52]", "m_tile_tdata[53]", "m_tile_tdata[54]",
+    "m_tile_tdata[55]", "m_tile_tdata[56]", "m_tile_tdata[57]", "m_tile_tdata[58]",
+    "m_tile_tdata[59]", "m_tile_tdata[60]", "m_tile_tdata[61]", "m_tile_tdata[62]",
+    "m_tile_tdata[63]", "m_tile_tdata[103]", "m_tile_tdata[104]", "m_tile_tdata[105]",
+    "m_tile_tdata[106]", "m_tile_tdata[107]", "m_tile_tdata[108]", "m_tile_tdata[109]",
+    "m_tile_tdata[110]", "m_tile_tdata[111]", "m_tile_tdata[112]", "m_tile_tdata[113]",
+    "m_tile_tdata[114]", "m_tile_tdata[115]", "m_tile_tdata[116]", "m_tile_tdata[117]",
+    "m_tile_tdata[118]", "m_tile_tdata[119]", "m_tile_tdata[120]", "m_tile_tdata[121]",
+    "m_tile_tdata[122]", "m_tile_tdata[123]", "m_tile_tdata[124]", "m_tile_tdata[125]",
+    "m_tile_tdata[126]", "m_tile_tdata[127]"
+]
+reason = "A tile beat carries its two binned entries in TDATA[38:0] and TDATA[102:64], and every other TDATA bit is zero (Interface, section Tile stream)."
+
+[[allow]]
+what = "constant_output"
+names = ["m_tile_tuser[22]", "m_tile_tuser[23]"]
+reason = "TUSER[23:22] of the tile stream is zero (Interface, section Tile stream)."
+
+# Window stream padding
+[[allow]]
+what = "unread_input"
+names = [
+    "s_win_tdata[100]", "s_win_tdata[101]", "s_win_tdata[102]", "s_win_tdata[103]",
+    "s_win_tdata[104]", "s_win_tdata[105]", "s_win_tdata[106]", "s_win_tdata[107]",
+    "s_win_tdata[108]", "s_win_tdata[109]", "s_win_tdata[110]", "s_win_tdata[111]",
+    "s_win_tdata[112]", "s_win_tdata[113]", "s_win_tdata[114]", "s_win_tdata[115]",
+    "s_win_tdata[116]", "s_win_tdata[117]", "s_win_tdata[118]", "s_win_tdata[119]",
+    "s_win_tdata[120]", "s_win_tdata[121]", "s_win_tdata[122]", "s_win_tdata[123]",
+    "s_win_tdata[124]", "s_win_tdata[125]", "s_win_tdata[126]", "s_win_tdata[127]"
+]
+reason = "A window beat carries its ten RAW10 samples in TDATA[99:0]. TDATA[127:100] is zero and not read (Interface, section Window stream)."
+
+[[allow]]
+what = "unread_input"
+names = ["s_win_tuser[5]", "s_win_tuser[6]", "s_win_tuser[7]"]
+reason = "TUSER[7:5] of the window stream is zero and not read (Interface, section Window stream)."
+
+# Word-aligned APB address
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is a byte address of word registers, and its bits 1 and 0 are ignored (Interface, section Ports)."
+
+# Hand-off views
+# make views writes them under build/flow/views and copies the abstract and the timing models to views/.
+[[rebuilt]]
+committed = "views/dianthus.lef"
+built = "build/flow/views/dianthus.lef"
+
+[[rebuilt]]
+committed = "views/dianthus_*.lib"
+built = "build/flow/views/dianthus_*.lib"
+
 # Power figures
 # One bench run for each figure: make signoff sets power_run for the idle and half-rate runs.
 [vars]
