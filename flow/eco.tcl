@@ -130,17 +130,24 @@ unset_case_analysis $test_ports
 set_false_path -hold -from $test_ports
 slack_summary before
 
+# Repair slew and capacitance on the routed wires
+# The copies of the clock gates joined the test-enable nets after placement, and on the extracted wires a few of
+# those nets pass the slew limit at SS. With the test ports free the resizer buffers them too.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations before"
+repair_design
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after"
+
 # Repair hold at every corner
 # Timed so, the routed database gives sign-off's hold slack to within 0.5 ps at each corner. The 10 ps hold
 # margin restores the global routing stage's margin, which routing had worn down at about 800 endpoints at FF,
 # and covers the wires that the router moves around the new cells. The setup margin keeps 10 ps at SS for the
 # wires of the new cells, which the repair can only estimate. The kit's delay cells are freed for this repair, as
 # in the clock-tree and global routing stages.
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -setup_margin 10
