@@ -130,7 +130,7 @@ $(GRT_IMAGES) &: $(GRT_DB) flow/grt_images.tcl
 # Fill, final views and GDS
 export FINAL_DB = $(FLOW_DIR)/6_final.odb
 FINAL_GDS = $(FLOW_DIR)/6_final.gds
-FINAL_IMAGES = $(REPORT_DIR)/6_final_layout.png $(REPORT_DIR)/6_final_clock_tree.png
+FINAL_IMAGES = $(REPORT_DIR)/6_final_layout.png $(REPORT_DIR)/6_final_layout_small.png $(REPORT_DIR)/6_final_clock_tree.png
 FINAL_INPUTS = $(ECO_DB) flow/setup.tcl flow/final.tcl flow/checks.tcl $(SDC)
 final: $(FINAL_GDS) $(GRT_IMAGES) $(FINAL_IMAGES)
 $(STAMP_DIR)/final: $(ECO_DB) FORCE

@@ -25,6 +25,10 @@ proc draw {} {
   save_image -width 1000 $report_dir/6_final_layout.png
   puts "flow: wrote $report_dir/6_final_layout.png"
 
+  # Draw a small picture without the cells
+  save_image -width 480 $report_dir/6_final_layout_small.png
+  puts "flow: wrote $report_dir/6_final_layout_small.png"
+
   # Draw the clock tree by latency
   save_clocktree_image -clock clk -width 1000 -height 600 $report_dir/6_final_clock_tree.png
   puts "flow: wrote $report_dir/6_final_clock_tree.png"
