@@ -37,10 +37,12 @@ the handshake were written down in full.
      - RVT clock cells on a 215 um trunk give about 435 ps of insertion at SS
        with the late derate, against 350 ps.
      - high
-     - LVT trunk on M7 with a double-width rule, stage budget of 100, 95, 45
-       and 90 ps, flip-flop centre near (80, 80).
+     - SLVT trunk straight to the flip-flop centre, branch buffers on the
+       shortest paths, each gate copied to drive its leaf directly, stage
+       budget in the specification.
      - ``scripts/clock_tree.py`` after the tree and on the final database.
-       Run full-1 misses it: 483.2 ps at SS on the final database
+       Run full-1 missed it (483.2 ps at SS); run full-2 meets it, 288.8 ps
+       at SS and 204.3 ps at FF on the final database
    * - DR-4
      - A write completes with PSLVERR after a clk reset and still takes
        effect, because the core sees the request once it leaves reset.
@@ -81,10 +83,11 @@ the handshake were written down in full.
      - An ICGx1 moves 6.4 ps per fF, so gates with different loads differ by
        26 ps or more, and ungated sinks arrive 36 to 88 ps early.
      - medium
-     - Gates of strength x4 or more, one fixed buffer below each, a matching
-       stage for ungated groups and macro clock pins, skew balanced by script.
-     - ``scripts/clock_tree.py`` over every sink at SS and FF. Run full-1
-       meets it on the final database: 68.6 ps at SS and 59.9 ps at FF
+     - ICGx4 gates driving leaves of at most 24 registers, ungated leaves
+       and macro clock pins behind buffers of their own, taps balanced by
+       script on their latest sinks.
+     - ``scripts/clock_tree.py`` over every sink at SS and FF. Run full-2
+       meets it on the final database: 48.2 ps at SS and 34.4 ps at FF
    * - DR-10
      - Seven macros cannot all face the accumulator, and a macro column flush
        with the east edge leaves 24 um for 155 tile-stream pins.
@@ -101,7 +104,8 @@ the handshake were written down in full.
      - Budget 5,000 to 7,000 hold buffers, a 3 um strip at every pin edge, and
        SAD_LANES chosen on the projected placed count.
      - sizing record in ``runs/``; final placed count in the README. Run
-       full-1 needed 11,941 hold cells, 8,687 of them on scan inputs
+       full-1 needed 11,941 hold cells; run full-2, with the kit's delay
+       cells and the chains restitched by leaf, about 1,800
    * - R-12
      - Tile 7 has frames 0 to 5. A stray window with tag 9, frame 6 and the
        last flag is dropped for its tag but, read literally, still closes its

@@ -6,18 +6,19 @@ clock (clk, 1.0 GHz), an APB clock (pclk, 200 MHz) and one supply. This page
 is for you when you place it in the ISP. Ports, registers and formats are in
 :doc:`interface`.
 
-The views and figures on this page come from run full-1, whose layout is not
-signed off: it misses hold by up to 24.6 ps at SS at a few scan and macro
-inputs, and its clock insertion is over the specification's limit (see the
-README's open items). Every view will be written again from the signed-off
-database, and each figure below names the run it comes from.
+The views and figures on this page come from run full-2, the present layout.
+The sign-off command passes on it (``SIGNOFF PASS``, 29 checks passed), but
+the project's own power-ratio check fails, so the block is not signed off as
+a whole. Standard-cell power at idle is 24.4% of full load and at half rate
+63.4%, against the specification's 15% and 60% (see Power below and the
+README's open items). Each figure below names the run it comes from.
 
 Views
 -----
 
 ``make views`` writes every view from the final database
-(``build/flow/6_final.odb``) and its GDS. With 4 threads it took 13 minutes
-on run full-1's database.
+(``build/flow/6_final.odb``) and its GDS. It took about 12 minutes on run
+full-2's database.
 
 .. list-table::
    :header-rows: 1
@@ -71,11 +72,13 @@ same parasitics. Read each with its corner (``read_spef -corner``).
 The SDC files are the project's own constraints with one change. The project
 finds the register from which each port budget counts with a procedure of
 its sign-off installation. In the copies, that register is named (for example
-``u_drain.u_fifo.g_slot[3].slot[62]$_DFF_P_/CLK`` for clk in the functional
-mode on full-1's layout), and the clocks are propagated. Read on full-1's
-layout with the SPEF of each corner, the functional copy gives a hold slack
-of -24.7 ps at SS, -19.4 ps at TT and -15.9 ps at FF, against -24.6, -18.9
-and -15.7 ps from the sign-off run of full-1. Note that OpenSTA passes no
+``u_drain.out_beat[70]$_SDFF_PP0_/CLK`` for clk and
+``u_bridge.prdata[6]$_SDFFE_PP0P_/CLK`` for pclk in the functional mode on
+full-2's layout), and the clocks are propagated. The sign-off run of full-2,
+with the project's constraints and the SPEF of each corner, gives a worst
+hold slack of +30.4 ps at SS, +18.1 ps at TT and +9.5 ps at FF, equal in both
+modes. The copies themselves have not been read back on full-2's layout, so
+no slack is given for them. Note that OpenSTA passes no
 clock edge through an ICG cell whose test enable is held at 1. In the shift
 mode it therefore leaves the registers behind clock gates untimed, while the
 sign-off command times them.
@@ -87,7 +90,7 @@ Every signal pin is a 24 nm by 84 nm rectangle at the block's edge, on M4 on
 the west and east edges and on M5 on the south edge, at a pitch of 0.24 um.
 The north edge has no pins. Bus bits ascend from bit 0 at the south end of a
 west or east group and at the west end of a south group. The positions below
-are read from the abstract of run full-1.
+are read from the abstract of run full-2, and are the same as in full-1.
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +132,8 @@ are read from the abstract of run full-1.
      - scan_en, test_mode, scan_in[8:0], scan_out[8:0]
 
 The abstract obstructs M1 and M2 over the whole block and holds the block's
-own wires on M3 to M7 as obstructions (3,566, 4,884, 3,412, 837 and 191
-rectangles on full-1), so a router can pass over the block in the gaps. The
+own wires on M3 to M7 as obstructions (3,341, 4,806, 3,086, 795 and 116
+rectangles on full-2), so a router can pass over the block in the gaps. The
 block's timing was closed without wires of yours above it: if you want none,
 put a routing blockage over the block on M1 to M7. The obstructions also
 cover the supply straps on M8 and M9 and the cells' threshold-voltage layers.
@@ -167,16 +170,120 @@ net on each layer at a pitch of 20 um.
      - x = 2.16 to 180.9
 
 M9 is the kit's top routing layer, so your grid's M9 straps must lie on the
-block's M9 straps. In the sign-off run of full-1, with the M9 straps as ideal
-sources, the static drop was 13.4 mV (1.92% of 0.70 V) on VDD, at
-u_acc_bank2, and 12.7 mV (1.81%) on VSS, at u_acc_bank1, against the
-specification's 2% on each rail. That run counted 73.55 mW at TT from the
-workload on the final netlist. Of that, 47.86 mW is macro power: each
+block's M9 straps. In the sign-off run of full-2, with the M9 straps as ideal
+sources, the static drop was 13.3 mV (1.90% of 0.70 V) on VDD, at
+u_acc_bank2, and 12.6 mV (1.80%) on VSS, at u_acc_bank1, against the
+specification's 2% on each rail. That run counted 71.23 mW at TT from the
+workload on the final netlist (the full-load figure under Power). Of that,
+47.86 mW is macro power: each
 macro's power from its Liberty view at that activity, plus the
 specification's 1.5 mW for each 256x128 or 64x256 macro (five of them) and
 1.0 mW for each 128x64 macro (four), 11.5 mW in all. Your grid's drop to the
 block's straps adds to these figures, so the ISP's own share of the drop
 must be budgeted with them.
+
+Power
+-----
+
+The power figures come from the sign-off command's power check on the final
+netlist of run full-2 with its extracted parasitics, at TT (0.70 V, 25 C) in
+the functional mode, with clk at 1.0 GHz and pclk at 200 MHz. Each figure has
+a testbench run of its own on that netlist. Activity is counted only over the
+span in which the run carries its load, so the reset and the configuration at
+the start are left out. Glitch power is not counted, because the activity
+comes from a simulation without cell delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 30 24 18
+
+   * - load
+     - bench run
+     - stimulus
+     - span counted, of the whole run (ns)
+     - annotated pins
+   * - full load
+     - ``workload``
+     - two 16-frame tiles back to back, a window every 160 cycles
+     - 4,140.5 to 9,561.5 (5,421) of 11,768.9
+     - 100% of 236,745
+   * - idle
+     - ``idle``
+     - clocks running, no windows
+     - 4,293.9 to 6,293.0 (1,999) of 7,863.9
+     - 100% of 236,745
+   * - half rate
+     - ``half_rate``
+     - one 16-frame tile, a window every 320 cycles
+     - 4,140.5 to 9,401.5 (5,261) of 11,608.9
+     - 100% of 236,745
+
+The standard-cell figure includes the clock tree's buffers and clock gates,
+which are also given alone. Macro power is each macro's Liberty power at the
+run's activity plus the specification's 11.5 mW addition (see Supply pins
+and IR drop).
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - standard cells (mW)
+     - of which clock tree (mW)
+     - macros (mW)
+     - total (mW)
+     - run
+   * - full load
+     - 23.37
+     - 6.92
+     - 47.86
+     - 71.23
+     - full-2 sign-off, TT
+   * - idle
+     - 5.70
+     - 5.09
+     - 47.64
+     - 53.34
+     - full-2, power check on the idle run, TT
+   * - half rate
+     - 14.80
+     - 6.07
+     - 47.75
+     - 62.56
+     - full-2, power check on the half-rate run, TT
+
+``scripts/power_ratios.py`` reads the three reports, checks that they
+measured three different runs of one design in one mode and at one corner,
+and divides the standard-cell figures. Both ratios fail on run full-2, while
+the gating share passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - result
+     - run
+   * - idle standard-cell power
+     - at most 15% of full load
+     - 24.4% (5.70 of 23.37 mW)
+     - fails
+     - full-2, ``scripts/power_ratios.py``
+   * - half-rate standard-cell power
+     - at most 60% of full load
+     - 63.4% (14.80 of 23.37 mW)
+     - fails
+     - full-2, ``scripts/power_ratios.py``
+   * - flip-flops behind clock gates
+     - at least 90%
+     - 96.1% (8,934 of 9,300)
+     - passes
+     - full-2, ``scripts/gating_share.py`` on the final netlist
+
+At idle the clock tree takes 5.09 of the 5.70 mW. Its gates sit at the leaves,
+so the trunk, branch and delay buffers above them run on every cycle whether
+or not a window arrives. Budget the block's idle power with the figures
+above.
 
 Clocks
 ------
@@ -202,8 +309,9 @@ The specification allows at most 350 ps of insertion delay and 80 ps of skew
 inside the block at every corner, so that you can balance clk with the ISP's
 other blocks. The figures below are the latest and the spread of the arrival
 at every clock sink, macro clock pins included, measured by
-``scripts/clock_tree.py`` on full-1's final database with its extracted
-parasitics.
+``scripts/clock_tree.py`` on full-2's final database with the SPEF of each
+corner. The clk tree reaches 9,224 sinks, 13 of them macro clock pins, and
+the pclk tree 89.
 
 .. list-table::
    :header-rows: 1
@@ -215,57 +323,37 @@ parasitics.
      - run
    * - clk
      - SS
-     - 483.2
-     - 68.6
-     - full-1
+     - 288.8
+     - 48.2
+     - full-2
    * - clk
      - TT
-     - 381.5
-     - 60.7
-     - full-1
+     - 230.1
+     - 36.1
+     - full-2
    * - clk
      - FF
-     - 323.9
-     - 59.9
-     - full-1
+     - 204.3
+     - 34.4
+     - full-2
    * - pclk
      - SS
-     - 185.8
-     - 16.4
-     - full-1
+     - 104.5
+     - 24.3
+     - full-2
    * - pclk
      - TT
-     - 136.8
-     - 11.2
-     - full-1
+     - 79.4
+     - 18.2
+     - full-2
    * - pclk
      - FF
-     - 109.5
-     - 8.3
-     - full-1
+     - 66.2
+     - 15.0
+     - full-2
 
-Run full-1 misses the insertion limit for clk at SS and TT. The table for the
-signed-off run is still open, and is to be filled from the same script on
-that run's final database:
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock
-     - corner
-     - insertion (ps)
-     - skew (ps)
-     - run
-   * - clk
-     - SS, TT, FF
-     - open
-     - open
-     - signed-off run
-   * - pclk
-     - SS, TT, FF
-     - open
-     - open
-     - signed-off run
+Every figure is within both limits on run full-2, with 61 ps of margin on the
+insertion of clk at SS.
 
 Port budgets
 ------------
@@ -275,7 +363,7 @@ registers, not from the clock pin. The SDC names a register near that mean as
 the reference pin of every input and output delay. When your registers at an
 interface are clocked at the block's mean arrival, the budget below is the
 time that your side may use, and the block takes the rest of the period. The
-sign-off run of full-1 measured these mean arrivals:
+sign-off run of full-2 measured these mean arrivals:
 
 .. list-table::
    :header-rows: 1
@@ -286,15 +374,15 @@ sign-off run of full-1 measured these mean arrivals:
      - FF (ps)
      - run
    * - clk
-     - 414.9
-     - 320.9
-     - 266.6
-     - full-1 sign-off
+     - 247.4
+     - 197.3
+     - 171.6
+     - full-2 sign-off
    * - pclk
-     - 160.2
-     - 119.3
-     - 96.5
-     - full-1 sign-off
+     - 89.4
+     - 68.0
+     - 56.7
+     - full-2 sign-off
 
 The budgets are equal in both modes, apart from the scan ports. Every input
 is driven by BUFx2_ASAP7_75t_R in the SDC, clocks and resets included.
@@ -419,30 +507,78 @@ while it is low, and no register changes.
 Scan chains
 -----------
 
-The block is full scan, with eight chains on clk and one on pclk, stitched
-by placement. ASAP7's scan flip-flop has only an inverted output, so every
-stage inverts. The inversion below is that of the whole chain, from scan_in
-to scan_out. The chains of run full-1 are:
+The block is full scan, with eight chains on clk and one on pclk. The chains
+are stitched by placement and, once the clock tree stands, stitched again in
+the order of each flip-flop's leaf driver, so that the flip-flops of one leaf
+follow each other. ASAP7's scan flip-flop has only an inverted output, so
+every stage inverts. The inversion below is that of the whole chain, from
+scan_in to scan_out. The chains of run full-2, as listed in
+``build/flow/reports/scan_chains.txt``, are:
 
 .. list-table::
    :header-rows: 1
+   :widths: 7 7 9 10 34 33
 
-   * - chains
+   * - chain
      - clock
      - length
      - inversion
-   * - 0, 1, 2
+     - first flip-flop (after scan_in)
+     - last flip-flop (before scan_out)
+   * - 0
      - clk
      - 1,152
      - none
-   * - 3 to 7
+     - ``u_regs.ttile[56]$_SDFFE_PP0P_``
+     - ``u_matcher.g_lane[0].u_lane.partial[5]$_DFF_P_``
+   * - 1
+     - clk
+     - 1,152
+     - none
+     - ``u_matcher.g_lane[0].u_lane.difference[156]$_DFF_P_``
+     - ``u_matcher.g_lane[0].u_lane.partial[3]$_DFF_P_``
+   * - 2
+     - clk
+     - 1,152
+     - none
+     - ``u_matcher.g_lane[0].u_lane.difference[145]$_DFF_P_``
+     - ``u_ingest.g_half[1].columns[117]$_DFFE_PP_``
+   * - 3
      - clk
      - 1,151
      - inverted
+     - ``u_ingest.g_half[1].columns[119]$_SDFFCE_PN0P_``
+     - ``u_matcher.g_lane[1].u_lane.partial[44]$_DFF_P_``
+   * - 4
+     - clk
+     - 1,151
+     - inverted
+     - ``u_matcher.g_lane[1].u_lane.partial[43]$_DFF_P_``
+     - ``u_matcher.u_ref_row_bank.g_slot[2].value[179]$_DFF_P_``
+   * - 5
+     - clk
+     - 1,151
+     - inverted
+     - ``u_drain.out_beat[10]$_SDFF_PP0_``
+     - ``u_matcher.u_ref_row_bank.g_slot[2].value[174]$_DFF_P_``
+   * - 6
+     - clk
+     - 1,151
+     - inverted
+     - ``u_drain.out_user[15]$_SDFF_PP0_``
+     - ``u_weight.g_robust[2].u_robust_table.value[2]$_DFF_P_``
+   * - 7
+     - clk
+     - 1,151
+     - inverted
+     - ``u_weight.g_robust[2].u_robust_table.value[1]$_DFF_P_``
+     - ``u_acc.g_lane[1].u_lane.product_middle[10]$_DFF_P_``
    * - 8
      - pclk
      - 89
      - inverted
+     - ``u_bridge.addr[1]$_DFFE_PP_``
+     - ``u_bridge.prdata[28]$_SDFFE_PP0P_``
 
 To shift, hold scan_en and test_mode at 1 and rst_n and presetn at 1, and run
 both clocks at up to 100 MHz. Apply each chain's next bit to its scan_in
@@ -454,12 +590,18 @@ ignore it.
 
 ``scripts/scan_shift.py`` runs this on a netlist in Icarus Verilog: it
 shifts alternating and then random bits through every chain listed in the
-chain file and compares what comes out. On full-1's final netlist all nine
-chains shifted 3,488 cycles without error:
+chain file and compares what comes out. Run it on the final netlist with:
 
 .. code-block:: text
 
    python3 scripts/scan_shift.py build/flow/6_final.v build/flow/reports/scan_chains.txt
+
+In the sign-off run of full-2 all nine chains of the final netlist shifted
+3,488 cycles without error:
+
+.. code-block:: text
+
+   scan_shift: PASS, 9 chains shift 3488 cycles without error (1672 s)
 
 Estimates
 ---------

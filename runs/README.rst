@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow from a committed state. Setup slack is at SS
 with 5% OCV and 30 ps of uncertainty, with ideal clocks before the clock tree
 and propagated ones after it; hold is at FF and is not repaired before the
-clock tree. Run full-1's slack is the sign-off command's, with extracted
-parasitics. Overflow and DRC count are for global and detailed routing. Area
+clock tree. The slack of full-1 and full-2 is the sign-off command's, with
+extracted parasitics, the worst over SS, TT and FF for hold. Overflow and DRC count are for global and detailed routing. Area
 is the standard-cell area of the placed design, without taps and macros.
 
 .. list-table::
@@ -99,3 +99,36 @@ is the standard-cell area of the placed design, without taps and macros.
      - 79,291
      - 10,471
      - full-1.rst
+   * - cts-3 (t3)
+     - trial of 6f9081c's forerunner, placement t1
+     - clock tree, gate copies at the leaves
+     - -1.3
+     - -1.3
+     - +3.8
+     - not run
+     - not run
+     -
+     -
+     - cts-3.rst
+   * - cts-3 (t7)
+     - trial, placement t1
+     - clock tree, balance on the latest sinks
+     - 0.0
+     - 0.0
+     - +3.8
+     - not run
+     - not run
+     -
+     -
+     - cts-3.rst
+   * - full-2
+     - a0ad157, ECO 4ee3017, sign-off eddcf5a
+     - GDS and full sign-off (SIGNOFF PASS, power ratios fail)
+     - +34.0
+     - 0.0
+     - +9.5
+     - 0
+     - 0 router, 0 deck
+     - 68,626
+     - 9,467
+     - full-2.rst

@@ -9,85 +9,76 @@ sends 16x16 binned entries (a 25-bit sum and a 14-bit weight total each) to the
 ISP's normalizer. It is one flat block, `dianthus`, on ASAP7 at 1.0 GHz at the
 SS corner, with nine SRAM macros.
 
-![Layout at global route](runs/full-1-layout.png)
+![Routed block, run full-2](runs/full-2-layout-small.png)
 
-The block is **not signed off**. Run full-1 has taken it from the RTL to GDS
-with the scan chains stitched, and `make signoff` has run the sign-off command
-in full on that layout, in both modes, with the project's own checks. The
-command finds it short on hold by up to 25 ps at a few scan and macro inputs,
-on clock-pin slew, on five unbuffered ports, on unlisted constant outputs and
-unread inputs, and on 21 routing and 23 DRC markers, all on the clock trunk's
-double-width rule. Every miss stands in signoff/pending with its figure.
+The block is **not signed off**, and release 1.0 has not been made. Run full-2
+has taken it from the RTL to GDS, and `make signoff` has run the sign-off
+command in full on that layout, in both modes, with the project's own checks.
+The sign-off command gives SIGNOFF PASS: 29 checks pass, and frozen, antenna,
+levels, faults and record have nothing to judge. The project's own
+power-ratio check fails: with a copy of each clock gate at every leaf of the
+clock tree, the tree meets its insertion budget, but its always-on part costs
+too much at idle. That miss and the
+placed size stand in signoff/pending with their figures.
 
 ## Targets and results
 
-The layout and sign-off figures are from run full-1 (stage inputs of commit
-9d82ba2, final stage and `make signoff` at commit b403e27; see
-runs/full-1.rst). The coverage figures agree with the CI run of commit
-9e8f7c6, and the mutant figures come from the present bench.
+The layout and sign-off figures are from run full-2 (stage inputs of commit
+a0ad157, ECO and final stage of commit 4ee3017, views and sign-off at commit
+eddcf5a; see runs/full-2.rst). The mutant figures come from the present
+bench.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| function | bit-exact against the model | 12 of 12 bench runs pass on the RTL; gate-level bench passes on the synthesized and final netlists | full-1 sign-off, `bench`, `gatesim` |
-| throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles) | full-1 sign-off, `bench`, figure bench_window_cycles |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors change no port (tb/README.rst) | sign-off `mutants` on the present bench |
-| coverage | 90% of lines and branches | 100% lines, 98.9% branches | full-1 sign-off, `coverage` |
-| equivalence | final netlist equal to the synthesized one | passes (scan_en = 0) | full-1 sign-off, `equiv` |
-| setup | no violation, every mode and corner | passes | full-1 sign-off, `slack` |
-| hold | no violation, every mode and corner | misses by 24.6 ps at SS, 15.7 ps at FF, 3 to 8 endpoints | full-1 sign-off, `slack` |
-| clock insertion and skew | at most 350 ps and 80 ps, every sink, every corner | clk 483.2 ps and 68.6 ps at SS, 323.9 ps and 59.9 ps at FF; pclk 185.8 and 16.4 ps | full-1, scripts/clock_tree.py on the final database |
-| clock-pin slew | at most 60 ps at TT | 78.4 ps, 42 of 9,300 pins over | full-1 sign-off, `clocks` |
-| routing and DRC | no marker | 21 routing and 23 DRC markers, all on the clock trunk | full-1 sign-off, `routing`, `drc` |
-| LVS, grid, IR drop | clean, static drop at most 2% | pass, drop 1.92% | full-1 sign-off, `lvs`, `grid`, `ir` |
-| crossings | every crossing with its scheme | 9 of 9 | full-1 sign-off, `crossings` |
-| utilization | 54% at the floorplan | 53.8% of a 178.74 um square core; 59.7% in the final layout | full-1, scripts/utilization.py and sign-off `placement` |
-| placed size | about 50,000 cells | 79,291 cells in the final layout, 11,941 of them hold cells | full-1 sign-off, `placement` |
-| planned size | estimated at about 50,000 placed cells, corrected to about 63,000 at synthesis (SAD_LANES = 3) | 63,021 cells at synthesis, 79,291 placed after the clock tree and hold repair | full-1, synthesis cells by unit and sign-off `placement` |
-| hold cells | 5,000 to 7,000 | 11,941, 8,687 of them on scan inputs | full-1, runs/full-1.rst |
-| scan | 8 clk chains and 1 pclk chain, balanced, by placement | 8 of 1,151 to 1,152 and 1 of 89, stitched by location; traced on the placed and the final database | full-1, flow/check_floorplan.py |
-| SLVT share | at most 28% of cells | 14.3% at synthesis, 10.8% in the final layout | full-1, scripts/slvt_share.py |
-| flip-flops behind clock gates | at least 90% | 96.1% (8,934 of 9,300) | full-1, scripts/gating_share.py on the final netlist |
-| unknown control outputs after reset | none | none (Icarus) | full-1, scripts/four_state_sim.py |
-| scan shift | a pattern through every chain of the final netlist | all 9 chains, 3,488 cycles | full-1, scripts/scan_shift.py |
-| idle and half-rate power | at most 15% and 60% of full load | idle 11.9%, half rate 57.2% of standard-cell power (3.06, 14.68 and 25.68 mW at TT); 73.5 mW in all at full load with the macros | full-1, scripts/power_ratios.py |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; structure, routing, drc, slack, clocks and electrical fail | full-1, `make signoff` |
+| function | bit-exact against the model | 12 of 12 bench runs pass on the RTL; gate-level bench passes on the synthesized and final netlists | full-2 sign-off, `bench`, `gatesim` |
+| throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles); 160 at SAD_LANES = 5 and 10 on the RTL | full-2 sign-off, `bench`; `make bench-lanes` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors change no port (tb/README.rst) | full-2 sign-off, `mutants` |
+| coverage | 90% of lines and branches | 100% lines, 98.9% branches | full-2 sign-off, `coverage` |
+| equivalence | final netlist equal to the synthesized one | passes (scan_en = 0) | full-2 sign-off, `equiv` |
+| setup | no violation, every mode and corner | passes, worst +34.0 ps at SS | full-2 sign-off, `slack` |
+| hold | no violation, every mode and corner | passes, worst +9.5 ps at FF | full-2 sign-off, `slack` |
+| clock insertion and skew | at most 350 ps and 80 ps, every sink, every corner | clk 288.8 ps and 48.2 ps at SS, 230.1 and 36.1 at TT, 204.3 and 34.4 at FF (13 macro clock pins included); pclk 104.5 and 24.3 ps at SS | full-2, scripts/clock_tree.py on the final database |
+| clock-pin slew | at most 60 ps at TT | 49.5 ps at the worst register clock pin | full-2 sign-off, `clocks` |
+| ports | a buffer at every port | passes | full-2 sign-off, `electrical` |
+| routing and DRC | no marker | none | full-2 sign-off, `routing`, `drc` |
+| LVS, grid, IR drop | clean, static drop at most 2% | pass, drop 1.90% | full-2 sign-off, `lvs`, `grid`, `ir` |
+| crossings | every crossing with its scheme | 9 of 9 | full-2 sign-off, `crossings` |
+| utilization | 54% at the floorplan | 53.8% of a 178.74 um square core; 56.6% in the final layout | full-2, scripts/utilization.py and sign-off `placement` |
+| outline | 32,800 to 34,000 um2, width to height 0.97 to 1.03 | 183.06 um square, 33,511 um2 | full-2 sign-off, `goals` |
+| placed size | about 50,000 cells | 68,626 cells in the final layout, 1,767 of them hold cells | full-2 sign-off, `placement` |
+| planned size | estimated at about 50,000 placed cells, corrected to about 63,000 at synthesis (SAD_LANES = 3) | 63,021 cells at synthesis, 68,626 placed | full-2, synthesis cells by unit and sign-off `placement` |
+| hold cells | 5,000 to 7,000 | 1,767 (1,333 at the tree, 338 at global route, 96 in the ECO) | full-2, stage logs |
+| scan | 8 clk chains and 1 pclk chain, balanced, by placement | 8 of 1,151 to 1,152 and 1 of 89, restitched by leaf after the tree | full-2, flow/check_floorplan.py, scripts/scan_shift.py |
+| SLVT share | at most 28% of cells | 13.1% in the final layout | full-2, scripts/slvt_share.py |
+| flip-flops behind clock gates | at least 90% | 96.1% (8,934 of 9,300) | full-2, scripts/gating_share.py on the final netlist |
+| unknown control outputs after reset | none | none (Icarus) | full-2, scripts/four_state_sim.py |
+| scan shift | a pattern through every chain of the final netlist | all 9 chains, 3,488 cycles | full-2, scripts/scan_shift.py |
+| idle and half-rate power | at most 15% and 60% of full load | idle 24.4%, half rate 63.4% of standard-cell power (5.70, 14.80 and 23.37 mW at TT); 71.2 mW in all at full load with the macros. Both miss | full-2, scripts/power_ratios.py |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, five have nothing to judge; the project's power-ratio check fails, so the block is not signed off | full-2, `make signoff` |
 
 ## RTL freeze
 
-The RTL is ready to freeze: the runs so far call for no change to it. After
-global routing the block holds 10,470.9 um2 of standard cells (79,291 cells)
-and 152.0 um2 of tap cells beside 8,449.2 um2 of macros, 19,072.1 um2 in all.
-At 54% utilization that asks for a core of 35,319 um2, 187.9 um on a side, and
-with the 2.16 um margin on each side a die of 192.3 um square (36,961 um2).
-The present outline, 183.06 um square, is sized on the synthesis area and
-stands at 59.7% after global routing.
+The RTL is frozen as of commit d2fedf8, and no run since has called for a
+change. The outline is fixed at 183.06 um square (33,511 um2), sized at 54%
+utilization on the synthesized netlist, and the locked limits hold it there.
 
 ## Open items
 
-- The clock trunk's rule of double width and spacing gives wires that ASAP7's
-  width rules on M4 to M7 forbid: 21 Rect Only routing markers and 23 DRC
-  width and bend markers, all on clk_trunk_0 and clk_trunk_2. The rule must be
-  held to spacing, or to M6 and M7 at an allowed width, in the clock-tree
-  stage, and the layout routed again.
-- Hold misses by up to 24.6 ps at SS on 3 to 8 endpoints (scan_in[2] and
-  macro inputs). The 10 ps hold margin at global route did not survive
-  extraction; a larger margin or a hold repair after routing is needed.
-- Clock insertion is 483.2 ps at SS on the final database, against 350 ps;
-  skew meets 80 ps at both corners with the macros included. Clock-pin slew
-  is 78.4 ps at TT on 42 pins against 60 ps. The trunk is not held to M7
-  (runs/cts-1.rst).
-- presetn, rst_n and three scan inputs reach logic without a port buffer; the
-  flow inserts none. The structure check wants the constant outputs and
-  unread inputs listed with their reasons.
-- Hold cells are 11,941 against 5,000 to 7,000. Most sit on scan links
-  between neighbours clocked from different taps, and about 2,100 in front of
-  the pclk registers, whose hold uncertainty is 150 ps (runs/full-1.rst).
-- The placed size is 79,291 cells against about 50,000. Every lane count is
-  above the target at synthesis (62,848 to 67,538), so SAD_LANES is 3, the
-  nearest. The weight unit (14,900 cells against 4,000 estimated) and the drain
-  (4,100 against 1,500) are the largest overruns; see runs/sizing.rst.
-- The clock-tree stage names each tap buffer's output net after the buffer,
-  which Verilog does not allow; the final stage renames the 789 such nets.
+- Power ratios: idle 24.4% and half rate 63.4% of full-load
+  standard-cell power, against 15% and 60% (runs/cts-4.rst). Full-1's tree,
+  with gates at the centres of their registers and the tree builder's trees
+  below them, met both but missed insertion by 133 ps. Full-2 gives every
+  leaf its own copy of the gate, so the always-on part of the tree reaches
+  about 840 taps, and its branch and delay buffers take about 4.4 mW at idle.
+  Three trials at the clock-tree stage (regions of gates with leaf buffers
+  below, a balance tolerance, slower delay cells) cut that by about 40% by
+  estimate, not yet enough, and none is routed.
+- The placed size is 68,626 cells against about 50,000. Every lane count
+  is above 50,000 at synthesis, so SAD_LANES is 3, the nearest; the
+  specification's plan is now corrected to the measured units.
+- The clock pins of some gates see up to 87 ps of slew at TT, on one lower
+  branch buffer that drives 14 taps across 80 um. The sign-off slew item
+  counts register clock pins, which stay under 55 ps.
 - Two mutants survive in the draw and stay as listed misses, since no input
   shows them at a port: the update of the matcher's reference parity register
   (the matcher handles windows in order) and the chunk loaded after the last
