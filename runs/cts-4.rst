@@ -74,11 +74,23 @@ from the sign-off run, so it runs about 10% high.
      - as t10, HB1xp67 in place of BUFx2 as the delay cell
      - 341.8, 54.4
      - 3.15 (655 cells)
+   * - t12
+     - as t11, regions of at most 192 registers within 80 um (226 gates)
+     - 353.1, 64.7
+     - 3.06 (627 cells)
+   * - t13
+     - as t11, a 35 ps balance tolerance and LVT BUFx12f at the lower
+       branch level
+     - 348.6, 68.4
+     - 2.90 (513 cells)
 
-In t11 the 55 branch buffers take 1.18 mW, the 403 delay cells 1.09 mW and
-the 37 ungated leaves 0.43 mW. Scaled by the estimate's 10%, idle would come
-to about 3.7 mW of about 21.6 mW at full load, near 17%. The insertion, 342 ps
-before routing, leaves little room for the 350 ps limit.
+In t13 the 55 branch buffers take 1.10 mW, the delay cells 0.94 mW and the
+37 ungated leaves 0.43 mW. Scaled by the estimate's 10%, idle would come to
+about 3.5 mW of about 21.4 mW at full load, near 16%, and half rate near 60%.
+The insertion, 349 ps before routing (full-2 lost 25 ps from this estimate to
+the final extraction), leaves little room for the 350 ps limit, and skew
+rises to 68 ps. In t10 to t13 the latest sink is the same register,
+u_regs.trob[40], and every other tap is padded towards it.
 
 None of these trials has been routed, and the flow still builds full-2's
 tree. The next step is to take fewer, larger regions (so fewer taps and
