@@ -676,9 +676,10 @@ Port delays count from the mean clock arrival at the registers. Drivers are
 BUFx2_ASAP7_75t_R, with loads of 4 fF on the window stream and 10 fF on the
 tile stream and APB. Setup is checked at SS with 30 ps of uncertainty, hold at
 FF with 10 ps, and 5% OCV on cells and nets. The placed design must have setup
-slack within 50 ps of the period before the clock tree. Hold buffers, about
+slack within 50 ps of the period before the clock tree. Hold buffers, budgeted at
 5,000 to 7,000 cells mostly at macro inputs and on scan paths, are counted in
-the placed size.
+the placed size. Run full-2 needed 1,767, with the scan chains ordered by
+clock leaf and the kit's delay cells used for hold.
 
 Test
 ----

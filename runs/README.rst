@@ -121,6 +121,28 @@ is the standard-cell area of the placed design, without taps and macros.
      -
      -
      - cts-3.rst
+   * - cts-3 (t8)
+     - 6f9081c, placement t1
+     - clock tree, lower branches by halving; taken into full-2
+     - +0.1
+     - 0.0
+     - +3.8
+     - not run
+     - not run
+     -
+     -
+     - cts-3.rst
+   * - cts-4 (t9 to t13)
+     - uncommitted variants of flow/cts.tcl, placement of full-2
+     - clock tree only, power-aware variants, not routed
+     -
+     -
+     -
+     - not run
+     - not run
+     -
+     -
+     - cts-4.rst
    * - full-2
      - a0ad157, ECO 4ee3017, sign-off eddcf5a
      - GDS and full sign-off (SIGNOFF PASS, power ratios fail)

@@ -201,6 +201,15 @@ rebuilt ones (the rebuilt check).
 
 .. image:: full-2-clock-tree.png
 
+``make check-floorplan`` on full-2's placed database, after the sign-off
+run:
+
+.. code-block:: text
+
+   PASS  utilization at floorplan     53.8% of a 178.74 x 178.74 um core
+   PASS  pin sides                    all 422 ports on their edges
+   PASS  scan chains                  9 chains over 9300 of 9300 scan flip-flops, 0 faults
+
 Not done: the views were written from the SDC copies but not read back on
 full-2's layout, and no second sign-off seed was drawn for the DRC deck's
 windows.

@@ -48,7 +48,7 @@ bench.
 | placed size | about 50,000 cells | 68,626 cells in the final layout, 1,767 of them hold cells | full-2 sign-off, `placement` |
 | planned size | estimated at about 50,000 placed cells, corrected to about 63,000 at synthesis (SAD_LANES = 3) | 63,021 cells at synthesis, 68,626 placed | full-2, synthesis cells by unit and sign-off `placement` |
 | hold cells | 5,000 to 7,000 | 1,767 (1,333 at the tree, 338 at global route, 96 in the ECO) | full-2, stage logs |
-| scan | 8 clk chains and 1 pclk chain, balanced, by placement | 8 of 1,151 to 1,152 and 1 of 89, restitched by leaf after the tree | full-2, flow/check_floorplan.py, scripts/scan_shift.py |
+| scan | 8 clk chains and 1 pclk chain, balanced, by placement | 8 of 1,151 to 1,152 and 1 of 89, restitched by leaf after the tree | full-2, flow/check_floorplan.py on the placed database, scripts/scan_shift.py on the final netlist |
 | SLVT share | at most 28% of cells | 13.1% in the final layout | full-2, scripts/slvt_share.py |
 | flip-flops behind clock gates | at least 90% | 96.1% (8,934 of 9,300) | full-2, scripts/gating_share.py on the final netlist |
 | unknown control outputs after reset | none | none (Icarus) | full-2, scripts/four_state_sim.py |
