@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts global-route route eco final images ci-flow early check-floorplan check-floorplan-fails check-flow-fails clean-flow FORCE
+.PHONY: synth floorplan place cts global-route route eco final images ci-flow early clock-power-estimate check-floorplan check-floorplan-fails check-flow-fails clean-flow FORCE
 
 # Tools and kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -28,6 +28,7 @@ export PLATFORM_DIR THREADS SAD_LANES CLOCK_PERIOD_PS FLOW_DIR
 export NETLIST = $(FLOW_DIR)/1_synth.v
 export FLOORPLAN_DB = $(FLOW_DIR)/2_floorplan.odb
 export PLACE_DB = $(FLOW_DIR)/3_place.odb
+export ESTIMATE_DB
 export SDC = flow/constraints/func.sdc
 
 # Content stamps
@@ -203,6 +204,11 @@ check-flow-fails: $(FLOORPLAN_DB)
 # Continuous integration: the flow through placement with its checks, at quick effort
 ci-flow:
 	@$(MAKE) --no-print-directory FLOW_EFFORT=quick $(REPORT_DIR)/3_place_summary.txt check-floorplan check-floorplan-fails check-flow-fails
+
+# Always-on clock power of a tree, estimated before routing (ESTIMATE_DB: a database with the tree built)
+ESTIMATE_DB ?= $(FLOW_DIR)/4_cts_tree.odb
+clock-power-estimate:
+	@$(OPENROAD) -no_init -threads $(THREADS) -exit flow/clock_power_estimate.tcl 2>&1 | grep '^power_est:'
 
 # Constraints and taps by the sign-off command
 early: $(PLACE_DB)

@@ -137,14 +137,27 @@ proc centroid {points} {
 }
 
 # Taps of the upper tree
-# A tap is a clock gate, a group buffer or a macro buffer, and drives its sinks directly.
+# A tap is a clock gate, a group buffer or a macro buffer. Below it the walk follows leaf buffers to the register
+# and macro clock pins.
 proc tap_sinks {inst} {
   set found {}
+  set nets {}
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lappend found "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set output [$load findITerm Y]
+      if {[regexp {^(BUF|HB)} [[$load getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      } else {
+        lappend found "[$load getName]/[[$iterm getMTerm] getName]"
       }
     }
   }
@@ -219,12 +232,13 @@ foreach clock {clk pclk} {
 }
 progress "[llength $macro_pins] macro clock pins detached"
 
-# Clock gates at their leaves
-# Each gate's registers are split into compact leaves of at most 24 within 30 um of width and height together,
-# and every leaf gets a copy of the gate at its centre, in SLVT, with the same clock, enable and test enable.
-# The gate then drives its leaf directly, with no buffer between it and the registers.
-set leaf_limit 24
-set leaf_span 30
+# Clock gates by region
+# Each gate's registers are split into regions of at most 96 within 60 um of width and height together, and
+# every region gets a copy of the gate at its centre, in SLVT, with the same clock, enable and test enable.
+# Everything above the gates toggles while the block idles, so the copies are few and what hangs below them
+# (leaf buffers and balance delay) stops with the gate.
+set region_limit 96
+set region_span 60
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set gates {}
 foreach inst [$block getInsts] {
@@ -233,17 +247,19 @@ foreach inst [$block getInsts] {
   }
 }
 set copies 0
+set all_gates {}
 foreach gate $gates {
   $gate swapMaster $gate_master
   set output [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set index 0
-  foreach leaf [leaves $sinks $leaf_limit $leaf_span] {
-    set centre [centroid [lmap iterm $leaf {position $iterm}]]
+  foreach region [leaves $sinks $region_limit $region_span] {
+    set centre [centroid [lmap iterm $region {position $iterm}]]
     if {$index == 0} {
       place_at $gate $centre
+      lappend all_gates $gate
     } else {
-      set name "[$gate getName]_leaf_$index"
+      set name "[$gate getName]_region_$index"
       set copy [odb::dbInst_create $block $gate_master $name]
       foreach pin {CLK ENA SE} {
         set net [[$gate findITerm $pin] getNet]
@@ -254,21 +270,45 @@ foreach gate $gates {
       set net [odb::dbNet_create $block ${name}_out]
       $net setSigType CLOCK
       [$copy findITerm GCLK] connect $net
-      foreach iterm $leaf {
+      foreach iterm $region {
         $iterm disconnect
         $iterm connect $net
       }
       place_at $copy $centre
+      lappend all_gates $copy
       incr copies
     }
     incr index
   }
 }
-progress "[llength $gates] clock gates in SLVT with $copies leaf copies"
+progress "[llength $gates] clock gates in SLVT with $copies region copies"
+
+# Leaves below the gates
+# A gate whose region holds more than one leaf of at most 24 registers within 30 um drives a BUFx12f at the
+# centre of each leaf, so that the leaves toggle only while the gate is open.
+set leaf_limit 24
+set leaf_span 30
+set leaf_buffer BUFx12f_ASAP7_75t_SL
+set leaf_count 0
+foreach gate $all_gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set leaves [leaves $sinks $leaf_limit $leaf_span]
+  if {[llength $leaves] < 2} continue
+  set index 0
+  foreach leaf $leaves {
+    add_buffer $leaf_buffer "[$gate getName]_leaf_$index" [centroid [lmap iterm $leaf {position $iterm}]] $output $leaf
+    incr index
+    incr leaf_count
+  }
+}
+progress "$leaf_count leaf buffers below the gates"
 
 # Ungated leaves
-# Registers on the clock port itself are split the same way, each leaf behind a buffer at its centre.
-set group_buffer BUFx12f_ASAP7_75t_SL
+# Registers on the clock port itself are split the same way, each leaf behind a buffer at its centre. These
+# taps toggle all the time and sit early in the tree, so the buffer is a small LVT one: its delay replaces
+# balance delay, and its power is about half that of a BUFx12f.
+set group_buffer BUFx6f_ASAP7_75t_L
 foreach clock {clk pclk} {
   set net [[$block findBTerm $clock] getNet]
   set pins {}
@@ -287,8 +327,9 @@ foreach clock {clk pclk} {
 }
 
 # Macro clock buffers
-# Each macro gets a buffer of its own at its clock pin, a tap of the upper tree like a clock gate.
-set macro_buffer BUFx12f_ASAP7_75t_SL
+# Each macro gets a buffer of its own at its clock pin, a tap of the upper tree like a clock gate, small and LVT
+# for the same reason as the ungated leaves.
+set macro_buffer BUFx6f_ASAP7_75t_L
 set macro_groups {}
 foreach item $macro_pins {
   lassign $item clock inst mterm
@@ -325,8 +366,8 @@ set centre_y [expr {$sum_y / $flops}]
 # Upper trees
 # A trunk of SLVT buffers runs straight from the clk pin to the flip-flop centre, and two levels of branch
 # buffers fan out from there to the taps. The lower level splits the taps by halving, at most 14 a buffer
-# within 80 um, which holds the slew at the gates' clock pins; the upper one groups those buffers by k-means. pclk has one buffer at its pin and
-# one branch.
+# within 80 um, which holds the slew at the gates' clock pins; the upper one groups those buffers by k-means
+# (a group of one keeps its buffer on the trunk). pclk has one buffer at its pin and one branch.
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set branch_count(clk) {0 16}
 set branch_limit 14
@@ -378,6 +419,14 @@ foreach clock {clk pclk} {
       set groups [cluster $points $count]
     }
     foreach group $groups {
+      if {$level > 0 && [llength $group] == 1} {
+        # A branch of one tap adds a stage and no split: the tap stays on the driver above.
+        set i [lindex $group 0]
+        lappend branches [lindex $taps $i]
+        lappend branch_points [lindex $points $i]
+        lappend branch_boxes [lindex $boxes $i]
+        continue
+      }
       set centre [centroid [lmap i $group {lindex $points $i}]]
       set name ${clock}_branch_${level}_$index
       add_buffer $master $name $centre $net [lmap i $group {lindex $taps $i}]
@@ -425,12 +474,15 @@ detailed_placement
 progress "upper trees placed"
 
 # Balance the taps
-# Each tap gets a chain of delay buffers at its input, so that its latest sink at SS meets the latest sink of
-# its clock. Balancing the latest sinks rather than the middles keeps chains off the latest path. A first round
-# counts a stage generously. The second tops up with the delay that each tap's own chain gave in the first, but
-# no less than the average, and taps without a chain count the largest stage seen, so that neither round goes
-# past the latest sink.
-set delay_buffer BUFx2_ASAP7_75t_L
+# Each tap gets a chain of delay cells, so that its latest sink at SS comes within 15 ps of the latest sink of
+# its clock. A clock gate takes its chain at its output, where the chain stops with the gate while the block
+# idles; the ungated leaves and the macros take theirs at their input. Balancing the latest sinks rather than
+# the middles keeps chains off the latest path. A first round counts a stage generously. The second tops up
+# with the delay that each tap's own chain gave in the first, but no less than the average, and taps without a
+# chain count the largest stage seen, so that neither round goes past the latest sink.
+set delay_buffer HB1xp67_ASAP7_75t_L
+set balance_tolerance 15
+set gated_driver BUFx4f_ASAP7_75t_L
 set stage_delay 25
 set tap_stage [dict create]
 set added 0
@@ -446,19 +498,36 @@ for {set round 0} {$round < 2} {incr round} {
       set latest($clock) $high
     }
   }
+  if {$round == 0} {
+    foreach item [lrange [lsort -real -decreasing -index 3 $latencies] 0 11] {
+      lassign $item inst arrival low high count clock
+      lassign [$inst getLocation] x y
+      puts [format "cts: late tap %-50s %s input %.1f sinks %.1f to %.1f ps, %d sinks, at %.1f %.1f" [$inst getName] $clock \
+        $arrival $low $high $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
   set stages 0
   set counts {}
   foreach item $latencies {
     lassign $item inst arrival low high count clock
     set name [$inst getName]
     set step [expr {[dict exists $tap_stage $name] ? [dict get $tap_stage $name] : $stage_delay}]
-    set count [expr {int(($latest($clock) - $high) / $step)}]
+    set count [expr {int(($latest($clock) - $balance_tolerance - $high) / $step)}]
     dict set counts $name $count
     set input [tap_input $inst]
     lassign [$inst getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     for {set i 0} {$i < $count} {incr i} {
-      add_buffer $delay_buffer "${name}_delay_$added" [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        [$input getNet] [list $input]
+      if {[is_clock_gate $inst]} {
+        # Below the gate the chain toggles only while the gate is open. The stage next to the loads drives
+        # them at the leaf buffers' slew; the rest are delay cells.
+        set output [[$inst findITerm GCLK] getNet]
+        set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set master [expr {$round == 0 && $i == 0 ? $gated_driver : $delay_buffer}]
+        add_buffer $master "${name}_gdelay_$added" $location $output $loads
+      } else {
+        add_buffer $delay_buffer "${name}_delay_$added" $location [$input getNet] [list $input]
+      }
       incr added
       incr stages
     }
