@@ -143,6 +143,18 @@ is the standard-cell area of the placed design, without taps and macros.
      -
      -
      - cts-4.rst
+   * - cts-4 (t14 to t16)
+     - uncommitted variants of flow/cts.tcl, placement of full-2; the pair
+       t15 and t16 taken into 0df08c5
+     - clock tree only, delay below the gates, not routed
+     - 0.0 to +0.3
+     - 0.0
+     - +2.9 (t14)
+     - not run
+     - not run
+     -
+     -
+     - cts-4.rst
    * - full-2
      - a0ad157, ECO 4ee3017, sign-off eddcf5a
      - GDS and full sign-off (SIGNOFF PASS, power ratios fail)

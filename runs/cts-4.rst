@@ -47,8 +47,15 @@ Each trial ran the clock-tree stage on full-2's placement at four threads,
 from a copy of the scripts. The always-on power is estimated at TT in a
 session of its own (``report`` of each trunk, branch, ungated leaf, delay and
 macro clock buffer with the clock's own activity, placement parasitics, clock
-wires as M5). On full-2's tree this estimate reads 5.07 mW against 4.61 mW
-from the sign-off run, so it runs about 10% high.
+wires as M5). On full-2's tree this estimate read 5.07 mW against 4.61 mW
+from the sign-off run, about 10% high. That first estimate picked the cells
+by a name pattern that also matched the clock gates and leaf buffers of the
+accumulator's delay line (``u_delay_gate`` in their names), so it counted gated
+cells as always-on. The estimate is now a flow script
+(``make clock-power-estimate ESTIMATE_DB=FILE``, flow/clock_power_estimate.tcl)
+that sorts the cells by their exact name forms; on full-2's tree it reads
+4.72 mW against the sign-off run's 4.61 mW, 2.4% high. The table gives both
+where both were taken.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +67,7 @@ from the sign-off run, so it runs about 10% high.
    * - full-2
      - gate copy at each leaf of 24, balance to the latest sink
      - 314.3, 36.4
-     - 5.07 (1,373 cells)
+     - 5.07 (1,373 cells); 4.72 by the corrected estimate
    * - t9
      - gate copies by region (at most 96 registers within 60 um), a BUFx12f
        below the gate at each leaf of 24
@@ -82,18 +89,82 @@ from the sign-off run, so it runs about 10% high.
      - as t11, a 35 ps balance tolerance and LVT BUFx12f at the lower
        branch level
      - 348.6, 68.4
-     - 2.90 (513 cells)
+     - 2.90 (513 cells); 2.28 by the corrected estimate
 
-In t13 the 55 branch buffers take 1.10 mW, the delay cells 0.94 mW and the
-37 ungated leaves 0.43 mW. Scaled by the estimate's 10%, idle would come to
-about 3.5 mW of about 21.4 mW at full load, near 16%, and half rate near 60%.
+The t9 to t12 figures come from the first estimate only: their databases
+were on a build machine that was replaced before the corrected estimate could
+read them, so they rank those trials against each other but overstate the
+always-on part. In t13 the first estimate gave the 55 branch buffers 1.10 mW,
+the delay cells 0.94 mW and the 37 ungated leaves 0.43 mW; taken as 10% high,
+idle would have come to about 3.5 mW of about 21.4 mW at full load, near 16%.
+The corrected estimate (2.28 mW) puts it lower.
 The insertion, 349 ps before routing (full-2 lost 25 ps from this estimate to
 the final extraction), leaves little room for the 350 ps limit, and skew
 rises to 68 ps. In t10 to t13 the latest sink is the same register,
 u_regs.trob[40], and every other tap is padded towards it.
 
-None of these trials has been routed, and the flow still builds full-2's
-tree. The next step is to take fewer, larger regions (so fewer taps and
-branch buffers), smaller branch buffers where the slew allows, and a tree
-whose taps need less balance, judged by this estimate and by the insertion
-together before any routing.
+None of t9 to t13 was routed.
+
+Delay below the gates (t14 to t16)
+----------------------------------
+
+In t9 to t13 the balance chains sat above the taps, in front of each gate,
+where they toggle while the block idles. From t14 the chain of a gated tap
+sits below its gate, at the gate's output (cells named ``NAME_gdelay_N``), so
+it stops with the gate; only the ungated taps and the macro clock pins keep a
+chain in front (``NAME_delay_N``). The first cell of each chain below a gate
+is a BUFx4f in LVT, which takes the gate's load, and the rest are HB1xp67 in
+LVT. The balance tolerance is 15 ps, and a branch of the lower level that
+would serve a single tap is left out. Each trial ran the clock-tree stage on
+full-2's placement at four threads, from a copy of the scripts, and was
+judged by ``scripts/clock_tree.py`` on the tree (placement parasitics, clock
+wires as M5) and the corrected estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - clk at SS, insertion and skew (ps)
+     - always-on buffers, corrected estimate (mW)
+     - hold cells after the stage
+   * - t14
+     - delay below the gates, 15 ps tolerance, LVT BUFx12f at the lower
+       branch level
+     - 348.9, 48.8
+     - 2.05 (trunk 0.12, 51 branch 1.16, 37 ungated leaves 0.43, 9 macro
+       0.23, 99 delay 0.12)
+     - 1,495
+   * - t15
+     - t14 with SLVT BUFx16f at the lower branch level
+     - 343.9, 49.4
+     - 2.21
+     - 1,396
+   * - t16
+     - t14 with LVT BUFx6f for the ungated leaves and the macro clock pins
+     - 348.9, 48.8
+     - 1.79 (ungated leaves 0.24, macro 0.19, delay 0.08)
+     - 1,301
+
+t14 put 433 delay cells, 700 leaf buffers and 328 gates (130 in the RTL, 198
+copies by region) below the branches; at FF the clk tree measured 251.1 ps
+of insertion and 53.1 ps of skew, and pclk 111.1 ps at SS. Setup WNS after the
+stage's repair was 0.0 ps and hold +2.9 ps at FF. At TT the clock pins of 59
+gates had more than 55 ps of slew (up to 93 ps) behind the LVT branch buffers,
+while no register clock pin passed 55 ps; the limit of 60 ps applies to every
+clock pin, so the gates' slew is a weakness of t14 to be checked on the
+routed tree. t15's SLVT lower level is 5 ps faster, and t16's smaller
+buffers on the ungated leaves and macros cut 0.26 mW without moving the
+insertion.
+
+The latest taps set the insertion: the gate of the accumulator's fourth delay
+stage (about 260 ps to its clock input), the output FIFO's slots and the
+matcher's reference row banks. The upper tree, about 250 ps from the pin to
+those gates' inputs, is most of the insertion.
+
+flow/cts.tcl now builds t15 and t16 together (SLVT lower branch level, LVT
+BUFx6f ungated leaves and macro buffers); the pair was not tried as a trial
+of its own, and run full-3 is its first full run. By the full-2 breakdown
+(clock gates 0.49 mW and flip-flops 0.48 mW at idle, about 0.12 mW else) idle
+would come to about 2.7 mW, some 12% of full load, if the routed tree keeps
+the estimate's proportion.
