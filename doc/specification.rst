@@ -602,24 +602,35 @@ Clock tree
 ----------
 
 The clock root lies off the south-west corner, and most flip-flops sit with
-the matcher and accumulator, centred near (92, 84). Every register is clocked
-from a leaf: a compact group of at most 24 registers within 30 um of width and
-height together, driven directly by a clock gate or, for ungated registers, by
-a BUFx12f. A gate whose registers spread wider is copied once for each leaf,
-with the same clock, enable and test enable, so that no buffer stands between
-a gate and its registers. Each macro clock pin has a BUFx12f of its own. These
-leaf drivers are the taps of the upper tree.
+the matcher and accumulator, centred near (92, 84). The tree is built for the
+idle power as well as the insertion: whatever stands above the clock gates
+toggles while the block idles, so the gates are few and near the top, and
+the leaf buffers and balance delay hang below them.
+
+Each clock gate is an SLVT ICGx4. Its registers are split into regions of at
+most 96 within 60 um of width and height together, and each region takes a
+copy of the gate at its centre, with the same clock, enable and test enable.
+Below a gate whose region holds more than one leaf (at most 24 registers
+within 30 um), an SLVT BUFx12f at each leaf's centre drives the leaf.
+Registers on the clock port itself form leaves of the same size, each behind
+an LVT BUFx6f, and each macro clock pin has an LVT BUFx6f of its own: these
+toggle all the time and sit early in the tree, so a small, slower buffer
+stands in for balance delay. The gates, the ungated leaf buffers and the
+macro buffers are the taps of the upper tree.
 
 A trunk of three SLVT BUFx24 runs straight from the clk pin to the flip-flop
 centre, on M4 to M7 at double spacing. Two levels of SLVT branch buffers fan
 out from there. The lower one splits the taps by halving, at most 14 taps a
 BUFx16f within 80 um of width and height together, and the upper one groups
-those buffers under 16 BUFx24 by k-means. Each branch buffer stands at
-the point of its taps' bounding box nearest its driver, so that every tap is
-reached along a path no longer than its Manhattan distance from the trunk's
-end. The taps are balanced with chains of BUFx2 at their inputs, so that the
-latest sink of every tap meets the latest sink of the clock. pclk has one
-buffer at its pin and one branch.
+those buffers under 16 BUFx24 by k-means; a group of one keeps its member on
+the trunk. Each branch buffer stands at the point of its taps' bounding box
+nearest its driver, so that every tap is reached along a path no longer than
+its Manhattan distance from the trunk's end. The taps are balanced to within
+15 ps of the latest sink of their clock with chains of LVT HB1xp67: a gate
+takes its chain at its output, headed by an LVT BUFx4f that drives the
+gate's loads, so that the chain stops with the gate; an ungated leaf or a
+macro takes its chain at its input. pclk has one buffer at its pin and one
+branch.
 
 The budget below is the late arrival at SS with clock wires estimated on M5,
 stage by stage along the latest path. Each stage is a buffer or gate with the

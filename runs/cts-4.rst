@@ -168,3 +168,52 @@ of its own, and run full-3 is its first full run. By the full-2 breakdown
 (clock gates 0.49 mW and flip-flops 0.48 mW at idle, about 0.12 mW else) idle
 would come to about 2.7 mW, some 12% of full load, if the routed tree keeps
 the estimate's proportion.
+
+Gate clock-pin slew (t17 and t18)
+---------------------------------
+
+Run full-3's tree (below) put 27 gate clock pins over 55 ps at TT, up to
+89.6 ps at u_weight.u_factor_gate, while no register clock pin passed
+50.3 ps. The worst pins hang on three lower branch buffers that drive 11 or
+12 gates each; the worst, clk_branch_0_20 at (92.4, 23.5), stands at the
+corner of its taps' bounding box nearest its driver and reaches gates up to
+36 um away, each on a wire of its own. Two trials ran the clock-tree stage on
+full-3's placement at three threads with a tighter span for the lower branch
+level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - lower branch span
+     - lower and upper branch buffers
+     - clk at SS, insertion and skew (ps)
+     - gate pins over 55 ps at TT, worst (ps)
+     - always-on, estimated (mW)
+   * - full-3
+     - 80 um
+     - 38 and 12
+     - 343.9, 46.2
+     - 27, 89.6
+     - 1.95
+   * - t17
+     - 50 um
+     - 49 and 15
+     - 344.9, 46.5
+     - 10, 89.1
+     -
+   * - t18
+     - 60 um
+     - 46 and 16
+     - 342.6, 45.6
+     - 19, 89.6
+     - 2.14
+
+A tighter span cuts the number of slow gate pins but not the worst: in both
+trials the buffer of the worst group stands at (92.4, 23.2 or 23.5) with 11
+gates, the farthest 36 um away, as in full-3. Why the halving leaves that
+group whole at a 50 um span was not examined. Both trials also ended the stage with
+setup at -71.2 and -67.5 ps at SS after the hold repair (full-3: +0.2 ps).
+Neither was taken. The cause to remove is the buffer's place at the corner
+of its taps; a buffer at the taps' centre would shorten the longest wire at
+the cost of upper-tree wire, and has not been tried.
