@@ -166,3 +166,15 @@ is the standard-cell area of the placed design, without taps and macros.
      - 68,626
      - 9,467
      - full-2.rst
+   * - cts-4 (t17, t18)
+     - uncommitted variants of flow/cts.tcl (lower branch span 50 and
+       60 um), placement of full-3
+     - clock tree only, gate clock-pin slew, not routed
+     - -71.2, -67.5
+     - -399.8, -376.3
+     - +2.9
+     - not run
+     - not run
+     -
+     -
+     - cts-4.rst

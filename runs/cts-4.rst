@@ -172,7 +172,7 @@ the estimate's proportion.
 Gate clock-pin slew (t17 and t18)
 ---------------------------------
 
-Run full-3's tree (below) put 27 gate clock pins over 55 ps at TT, up to
+Run full-3's tree (runs/full-3.rst) put 27 gate clock pins over 55 ps at TT, up to
 89.6 ps at u_weight.u_factor_gate, while no register clock pin passed
 50.3 ps. The worst pins hang on three lower branch buffers that drive 11 or
 12 gates each; the worst, clk_branch_0_20 at (92.4, 23.5), stands at the
