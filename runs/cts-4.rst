@@ -215,5 +215,51 @@ gates, the farthest 36 um away, as in full-3. Why the halving leaves that
 group whole at a 50 um span was not examined. Both trials also ended the stage with
 setup at -71.2 and -67.5 ps at SS after the hold repair (full-3: +0.2 ps).
 Neither was taken. The cause to remove is the buffer's place at the corner
-of its taps; a buffer at the taps' centre would shorten the longest wire at
-the cost of upper-tree wire, and has not been tried.
+of its taps.
+
+Lower branch buffers at the centre (t19)
+----------------------------------------
+
+t19 keeps the 80 um span and leaves each lower branch buffer at the centre of
+its taps, where it was first placed, instead of moving it to the corner of
+their bounding box nearest its driver; the upper branch buffers still move.
+It ran the clock-tree stage on full-3's placement at three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - full-3
+     - t19
+   * - clk at SS, insertion and skew (ps)
+     - 343.9, 46.2
+     - 341.5, 44.1
+   * - clk at FF, insertion and skew (ps)
+     - 250.6, 51.7
+     - 240.1, 38.4
+   * - pclk at SS, insertion and skew (ps)
+     - 110.5, 27.1
+     - 111.7, 27.0
+   * - gate clock pins over 55 ps at TT, worst (ps)
+     - 27, 89.6
+     - 0, 47.4
+   * - register clock pins over 55 ps at TT, worst (ps)
+     - 0, 50.3
+     - 0, 50.3
+   * - balance delay cells (below gates, above taps)
+     - 453, 90
+     - 339, 63
+   * - always-on buffers, estimated (mW)
+     - 1.95
+     - 1.99
+   * - hold cells after the stage
+     - 1,315
+     - 1,182
+   * - setup WNS after the stage (ps)
+     - +0.2
+     - -1.1
+
+The gates' clock pins are under 55 ps, the insertion and the balance delay
+are lower, and the always-on estimate rises by 2%. The setup miss of 1.1 ps
+after the stage is for the global-route stage's repair. t19 is taken into the
+flow, and run full-4 builds it.
