@@ -623,9 +623,11 @@ centre, on M4 to M7 at double spacing. Two levels of SLVT branch buffers fan
 out from there. The lower one splits the taps by halving, at most 14 taps a
 BUFx16f within 80 um of width and height together, and the upper one groups
 those buffers under 16 BUFx24 by k-means; a group of one keeps its member on
-the trunk. Each branch buffer stands at the point of its taps' bounding box
-nearest its driver, so that every tap is reached along a path no longer than
-its Manhattan distance from the trunk's end. The taps are balanced to within
+the trunk. Each upper branch buffer stands at the point of its taps' bounding
+box nearest its driver, so that its taps are reached along paths no longer
+than their Manhattan distance from the trunk's end; each lower branch buffer
+stands at the centre of its taps, which holds the slew at the gates' clock
+pins. The taps are balanced to within
 15 ps of the latest sink of their clock with chains of LVT HB1xp67: a gate
 takes its chain at its output, headed by an LVT BUFx4f that drives the
 gate's loads, so that the chain stops with the gate; an ungated leaf or a

@@ -449,9 +449,11 @@ foreach clock {clk pclk} {
     incr level
   }
 
-  # Move the branches onto the shortest paths
-  # Going down from the trunk, each branch buffer moves to the point of its taps' bounding box nearest its
-  # driver. Every tap is then reached along a path no longer than its distance from the trunk's end.
+  # Move the upper branches onto the shortest paths
+  # Going down from the trunk, each upper branch buffer moves to the point of its taps' bounding box nearest its
+  # driver, so that its taps are reached along paths no longer than their distance from the trunk's end. A
+  # lower branch buffer stays at the centre of its taps: at the corner nearest its driver it reached gates up
+  # to 36 um away on wires of their own, with up to 90 ps of slew at their clock pins at TT.
   set drivers [list [list [$block findInst ${clock}_trunk_[expr {[llength $points_trunk] - 1}]] [lindex $points_trunk end]]]
   while {[llength $drivers] > 0} {
     lassign [lindex $drivers 0] driver place
@@ -459,6 +461,8 @@ foreach clock {clk pclk} {
     foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
       set load [$iterm getInst]
       if {![$iterm isInputSignal] || ![dict exists $tap_box [$load getName]]} continue
+      # A lower branch buffer stays at its taps' centre.
+      if {[string match *_branch_0_* [$load getName]]} continue
       lassign [dict get $tap_box [$load getName]] x0 y0 x1 y1
       set point [list [expr {min(max([lindex $place 0], $x0), $x1)}] [expr {min(max([lindex $place 1], $y0), $y1)}]]
       place_at $load $point
