@@ -179,7 +179,7 @@ is the standard-cell area of the placed design, without taps and macros.
      -
      - cts-4.rst
    * - cts-4 (t19)
-     - variant of flow/cts.tcl taken into 3a9a68b, placement of full-3
+     - variant of flow/cts.tcl taken into 4bed0ab, placement of full-3
      - clock tree only, lower branch buffers at their taps' centre
      - -1.1
      - -1.1
