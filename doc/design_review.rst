@@ -37,12 +37,14 @@ the handshake were written down in full.
      - RVT clock cells on a 215 um trunk give about 435 ps of insertion at SS
        with the late derate, against 350 ps.
      - high
-     - SLVT trunk straight to the flip-flop centre, branch buffers on the
-       shortest paths, each gate copied to drive its leaf directly, stage
-       budget in the specification.
+     - SLVT trunk straight to the flip-flop centre, upper branch buffers on
+       the shortest paths, SLVT gates copied by region with SLVT leaf
+       buffers below them, balance delay below the gates, stage budget in
+       the specification.
      - ``scripts/clock_tree.py`` after the tree and on the final database.
-       Run full-1 missed it (483.2 ps at SS); run full-2 meets it, 288.8 ps
-       at SS and 204.3 ps at FF on the final database
+       Run full-1 missed it (483.2 ps at SS); runs full-2 and full-4 meet
+       it, full-4 with 309.5 ps at SS and 213.1 ps at FF on the final
+       database
    * - DR-4
      - A write completes with PSLVERR after a clk reset and still takes
        effect, because the core sees the request once it leaves reset.
@@ -83,11 +85,12 @@ the handshake were written down in full.
      - An ICGx1 moves 6.4 ps per fF, so gates with different loads differ by
        26 ps or more, and ungated sinks arrive 36 to 88 ps early.
      - medium
-     - ICGx4 gates driving leaves of at most 24 registers, ungated leaves
-       and macro clock pins behind buffers of their own, taps balanced by
-       script on their latest sinks.
-     - ``scripts/clock_tree.py`` over every sink at SS and FF. Run full-2
-       meets it on the final database: 48.2 ps at SS and 34.4 ps at FF
+     - ICGx4 gates, each region's copy driving leaves of at most 24
+       registers through leaf buffers, ungated leaves and macro clock pins
+       behind buffers of their own, taps balanced by script on their latest
+       sinks to within 15 ps.
+     - ``scripts/clock_tree.py`` over every sink at SS and FF. Run full-4
+       meets it on the final database: 49.6 ps at SS and 37.4 ps at FF
    * - DR-10
      - Seven macros cannot all face the accumulator, and a macro column flush
        with the east edge leaves 24 um for 155 tile-stream pins.
@@ -104,8 +107,9 @@ the handshake were written down in full.
      - Budget 5,000 to 7,000 hold buffers, a 3 um strip at every pin edge, and
        SAD_LANES chosen on the projected placed count.
      - sizing record in ``runs/``; final placed count in the README. Run
-       full-1 needed 11,941 hold cells; run full-2, with the kit's delay
-       cells and the chains restitched by leaf, about 1,800
+       full-1 needed 11,941 hold cells; runs full-2 and full-4, with the
+       kit's delay cells and the chains restitched by leaf, 1,767 and
+       1,746
    * - R-12
      - Tile 7 has frames 0 to 5. A stray window with tag 9, frame 6 and the
        last flag is dropped for its tag but, read literally, still closes its

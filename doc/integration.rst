@@ -6,19 +6,18 @@ clock (clk, 1.0 GHz), an APB clock (pclk, 200 MHz) and one supply. This page
 is for you when you place it in the ISP. Ports, registers and formats are in
 :doc:`interface`.
 
-The views and figures on this page come from run full-2, the present layout.
-The sign-off command passes on it (``SIGNOFF PASS``, 29 checks passed), but
-the project's own power-ratio check fails, so the block is not signed off as
-a whole. Standard-cell power at idle is 24.4% of full load and at half rate
-63.4%, against the specification's 15% and 60% (see Power below and the
-README's open items). Each figure below names the run it comes from.
+The views and figures on this page come from run full-4, the layout of
+release 1.0 (:doc:`release`). The sign-off command passes on it (``SIGNOFF
+PASS``, 29 checks passed), and so do the project's own checks, the idle and
+half-rate power ratios among them. Each figure below names the run it comes
+from.
 
 Views
 -----
 
 ``make views`` writes every view from the final database
-(``build/flow/6_final.odb``) and its GDS. It took about 12 minutes on run
-full-2's database.
+(``build/flow/6_final.odb``) and its GDS. It took about 9 minutes on run
+full-4's database.
 
 .. list-table::
    :header-rows: 1
@@ -72,13 +71,14 @@ same parasitics. Read each with its corner (``read_spef -corner``).
 The SDC files are the project's own constraints with one change. The project
 finds the register from which each port budget counts with a procedure of
 its sign-off installation. In the copies, that register is named (for example
-``u_drain.out_beat[70]$_SDFF_PP0_/CLK`` for clk and
-``u_bridge.prdata[6]$_SDFFE_PP0P_/CLK`` for pclk in the functional mode on
-full-2's layout), and the clocks are propagated. The sign-off run of full-2,
+``u_matcher.u_ref_row_bank.g_row[1].value[84]$_DFF_P_/CLK`` for clk and
+``u_bridge.prdata[10]$_SDFFE_PP0P_/CLK`` for pclk in the functional mode on
+full-4's layout), and the clocks are propagated. The sign-off run of full-4,
 with the project's constraints and the SPEF of each corner, gives a worst
-hold slack of +30.4 ps at SS, +18.1 ps at TT and +9.5 ps at FF, equal in both
-modes. The copies themselves have not been read back on full-2's layout, so
-no slack is given for them. Note that OpenSTA passes no
+setup slack of +20.7 ps at SS in the functional mode and a worst hold slack
+of +24.8 ps at SS, +15.7 ps at TT and +9.9 ps at FF, equal in both modes.
+The copies themselves have not been read back on full-4's layout, so no
+slack is given for them. Note that OpenSTA passes no
 clock edge through an ICG cell whose test enable is held at 1. In the shift
 mode it therefore leaves the registers behind clock gates untimed, while the
 sign-off command times them.
@@ -90,7 +90,8 @@ Every signal pin is a 24 nm by 84 nm rectangle at the block's edge, on M4 on
 the west and east edges and on M5 on the south edge, at a pitch of 0.24 um.
 The north edge has no pins. Bus bits ascend from bit 0 at the south end of a
 west or east group and at the west end of a south group. The positions below
-are read from the abstract of run full-2, and are the same as in full-1.
+are read from the abstract of run full-4; every signal and supply pin is
+the same as in full-2's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +133,8 @@ are read from the abstract of run full-2, and are the same as in full-1.
      - scan_en, test_mode, scan_in[8:0], scan_out[8:0]
 
 The abstract obstructs M1 and M2 over the whole block and holds the block's
-own wires on M3 to M7 as obstructions (3,341, 4,806, 3,086, 795 and 116
-rectangles on full-2), so a router can pass over the block in the gaps. The
+own wires on M3 to M7 as obstructions (3,419, 4,743, 3,055, 771 and 101
+rectangles on full-4), so a router can pass over the block in the gaps. The
 block's timing was closed without wires of yours above it: if you want none,
 put a routing blockage over the block on M1 to M7. The obstructions also
 cover the supply straps on M8 and M9 and the cells' threshold-voltage layers.
@@ -170,10 +171,10 @@ net on each layer at a pitch of 20 um.
      - x = 2.16 to 180.9
 
 M9 is the kit's top routing layer, so your grid's M9 straps must lie on the
-block's M9 straps. In the sign-off run of full-2, with the M9 straps as ideal
+block's M9 straps. In the sign-off run of full-4, with the M9 straps as ideal
 sources, the static drop was 13.3 mV (1.90% of 0.70 V) on VDD, at
-u_acc_bank2, and 12.6 mV (1.80%) on VSS, at u_acc_bank1, against the
-specification's 2% on each rail. That run counted 71.23 mW at TT from the
+u_acc_bank2, and 12.5 mV (1.79%) on VSS, at u_acc_bank1, against the
+specification's 2% on each rail. That run counted 70.58 mW at TT from the
 workload on the final netlist (the full-load figure under Power). Of that,
 47.86 mW is macro power: each
 macro's power from its Liberty view at that activity, plus the
@@ -186,7 +187,7 @@ Power
 -----
 
 The power figures come from the sign-off command's power check on the final
-netlist of run full-2 with its extracted parasitics, at TT (0.70 V, 25 C) in
+netlist of run full-4 with its extracted parasitics, at TT (0.70 V, 25 C) in
 the functional mode, with clk at 1.0 GHz and pclk at 200 MHz. Each figure has
 a testbench run of its own on that netlist. Activity is counted only over the
 span in which the run carries its load, so the reset and the configuration at
@@ -206,17 +207,17 @@ comes from a simulation without cell delays.
      - ``workload``
      - two 16-frame tiles back to back, a window every 160 cycles
      - 4,140.5 to 9,561.5 (5,421) of 11,768.9
-     - 100% of 236,745
+     - 100% of 234,554
    * - idle
      - ``idle``
      - clocks running, no windows
      - 4,293.9 to 6,293.0 (1,999) of 7,863.9
-     - 100% of 236,745
+     - 100% of 234,554
    * - half rate
      - ``half_rate``
      - one 16-frame tile, a window every 320 cycles
      - 4,140.5 to 9,401.5 (5,261) of 11,608.9
-     - 100% of 236,745
+     - 100% of 234,554
 
 The standard-cell figure includes the clock tree's buffers and clock gates,
 which are also given alone. Macro power is each macro's Liberty power at the
@@ -233,28 +234,28 @@ and IR drop).
      - total (mW)
      - run
    * - full load
-     - 23.37
-     - 6.92
+     - 22.72
+     - 6.31
      - 47.86
-     - 71.23
-     - full-2 sign-off, TT
+     - 70.58
+     - full-4 sign-off, TT
    * - idle
-     - 5.70
-     - 5.09
+     - 2.78
+     - 2.17
      - 47.64
-     - 53.34
-     - full-2, power check on the idle run, TT
+     - 50.41
+     - full-4, power check on the idle run, TT
    * - half rate
-     - 14.80
-     - 6.07
+     - 13.03
+     - 4.32
      - 47.75
-     - 62.56
-     - full-2, power check on the half-rate run, TT
+     - 60.78
+     - full-4, power check on the half-rate run, TT
 
 ``scripts/power_ratios.py`` reads the three reports, checks that they
 measured three different runs of one design in one mode and at one corner,
-and divides the standard-cell figures. Both ratios fail on run full-2, while
-the gating share passes:
+and divides the standard-cell figures. Both ratios and the gating share pass
+on run full-4:
 
 .. list-table::
    :header-rows: 1
@@ -266,24 +267,25 @@ the gating share passes:
      - run
    * - idle standard-cell power
      - at most 15% of full load
-     - 24.4% (5.70 of 23.37 mW)
-     - fails
-     - full-2, ``scripts/power_ratios.py``
+     - 12.2% (2.78 of 22.72 mW)
+     - passes
+     - full-4, ``scripts/power_ratios.py``
    * - half-rate standard-cell power
      - at most 60% of full load
-     - 63.4% (14.80 of 23.37 mW)
-     - fails
-     - full-2, ``scripts/power_ratios.py``
+     - 57.3% (13.03 of 22.72 mW)
+     - passes
+     - full-4, ``scripts/power_ratios.py``
    * - flip-flops behind clock gates
      - at least 90%
      - 96.1% (8,934 of 9,300)
      - passes
-     - full-2, ``scripts/gating_share.py`` on the final netlist
+     - full-4, ``scripts/gating_share.py`` on the final netlist
 
-At idle the clock tree takes 5.09 of the 5.70 mW. Its gates sit at the leaves,
-so the trunk, branch and delay buffers above them run on every cycle whether
-or not a window arrives. Budget the block's idle power with the figures
-above.
+At idle the clock tree takes 2.17 of the 2.78 mW: the trunk, branch, ungated
+leaf, macro and delay buffers above the gates run on every cycle, while the
+gates stay shut and their leaf buffers and balance delay stand still. The
+block's idle figure with the macros is 50.41 mW, of which 47.64 mW is macro
+power, so budget the block's idle power with the figures above.
 
 Clocks
 ------
@@ -309,7 +311,7 @@ The specification allows at most 350 ps of insertion delay and 80 ps of skew
 inside the block at every corner, so that you can balance clk with the ISP's
 other blocks. The figures below are the latest and the spread of the arrival
 at every clock sink, macro clock pins included, measured by
-``scripts/clock_tree.py`` on full-2's final database with the SPEF of each
+``scripts/clock_tree.py`` on full-4's final database with the SPEF of each
 corner. The clk tree reaches 9,224 sinks, 13 of them macro clock pins, and
 the pclk tree 89.
 
@@ -323,37 +325,46 @@ the pclk tree 89.
      - run
    * - clk
      - SS
-     - 288.8
-     - 48.2
-     - full-2
+     - 309.5
+     - 49.6
+     - full-4
    * - clk
      - TT
-     - 230.1
-     - 36.1
-     - full-2
+     - 244.3
+     - 38.4
+     - full-4
    * - clk
      - FF
-     - 204.3
-     - 34.4
-     - full-2
+     - 213.1
+     - 37.4
+     - full-4
    * - pclk
      - SS
-     - 104.5
-     - 24.3
-     - full-2
+     - 113.7
+     - 29.6
+     - full-4
    * - pclk
      - TT
-     - 79.4
-     - 18.2
-     - full-2
+     - 86.6
+     - 23.4
+     - full-4
    * - pclk
      - FF
-     - 66.2
-     - 15.0
-     - full-2
+     - 72.4
+     - 20.2
+     - full-4
 
-Every figure is within both limits on run full-2, with 61 ps of margin on the
-insertion of clk at SS.
+Every figure is within both limits on run full-4, with 40.5 ps of margin on
+the insertion of clk at SS. The SS and FF figures come from the sign-off
+run's own clock check, the TT figures from the same script run alone with
+``--corners tt``.
+
+The tree is built so that little of it runs while the block idles: the clock
+gates stand near the top, each copied once for every region of up to 96 of
+its registers, and the leaf buffers and the balance delay hang below them.
+As the tree stage of full-4 built it, only 4 trunk buffers, 51 branch
+buffers, 37 buffers of ungated leaves, 9 macro clock buffers and 63 delay
+cells run on every cycle.
 
 Port budgets
 ------------
@@ -363,7 +374,7 @@ registers, not from the clock pin. The SDC names a register near that mean as
 the reference pin of every input and output delay. When your registers at an
 interface are clocked at the block's mean arrival, the budget below is the
 time that your side may use, and the block takes the rest of the period. The
-sign-off run of full-2 measured these mean arrivals:
+sign-off run of full-4 measured these mean arrivals:
 
 .. list-table::
    :header-rows: 1
@@ -374,15 +385,15 @@ sign-off run of full-2 measured these mean arrivals:
      - FF (ps)
      - run
    * - clk
-     - 247.4
-     - 197.3
-     - 171.6
-     - full-2 sign-off
+     - 260.7
+     - 207.0
+     - 179.6
+     - full-4 sign-off
    * - pclk
-     - 89.4
-     - 68.0
-     - 56.7
-     - full-2 sign-off
+     - 98.8
+     - 75.2
+     - 62.8
+     - full-4 sign-off
 
 The budgets are equal in both modes, apart from the scan ports. Every input
 is driven by BUFx2_ASAP7_75t_R in the SDC, clocks and resets included.
@@ -512,7 +523,7 @@ are stitched by placement and, once the clock tree stands, stitched again in
 the order of each flip-flop's leaf driver, so that the flip-flops of one leaf
 follow each other. ASAP7's scan flip-flop has only an inverted output, so
 every stage inverts. The inversion below is that of the whole chain, from
-scan_in to scan_out. The chains of run full-2, as listed in
+scan_in to scan_out. The chains of run full-4, as listed in
 ``build/flow/reports/scan_chains.txt``, are:
 
 .. list-table::
@@ -530,42 +541,42 @@ scan_in to scan_out. The chains of run full-2, as listed in
      - 1,152
      - none
      - ``u_regs.ttile[56]$_SDFFE_PP0P_``
-     - ``u_matcher.g_lane[0].u_lane.partial[5]$_DFF_P_``
+     - ``u_matcher.g_lane[0].u_lane.sum[1]$_DFF_P_``
    * - 1
      - clk
      - 1,152
      - none
-     - ``u_matcher.g_lane[0].u_lane.difference[156]$_DFF_P_``
-     - ``u_matcher.g_lane[0].u_lane.partial[3]$_DFF_P_``
+     - ``u_matcher.g_lane[0].u_lane.sum[0]$_DFF_P_``
+     - ``u_ingest.in_valid$_SDFF_PP0_``
    * - 2
      - clk
      - 1,152
      - none
-     - ``u_matcher.g_lane[0].u_lane.difference[145]$_DFF_P_``
-     - ``u_ingest.g_half[1].columns[117]$_DFFE_PP_``
+     - ``u_ingest.g_half[1].columns[109]$_DFFE_PP_``
+     - ``u_matcher.g_lane[0].u_lane.difference[155]$_DFF_P_``
    * - 3
      - clk
      - 1,151
      - inverted
-     - ``u_ingest.g_half[1].columns[119]$_SDFFCE_PN0P_``
-     - ``u_matcher.g_lane[1].u_lane.partial[44]$_DFF_P_``
+     - ``u_ingest.g_half[1].columns[116]$_DFFE_PP_``
+     - ``u_matcher.g_lane[2].u_lane.partial[32]$_DFF_P_``
    * - 4
      - clk
      - 1,151
      - inverted
-     - ``u_matcher.g_lane[1].u_lane.partial[43]$_DFF_P_``
-     - ``u_matcher.u_ref_row_bank.g_slot[2].value[179]$_DFF_P_``
+     - ``u_matcher.g_lane[2].u_lane.partial[27]$_DFF_P_``
+     - ``u_matcher.u_ref_row_bank.g_row[1].value[172]$_DFF_P_``
    * - 5
      - clk
      - 1,151
      - inverted
-     - ``u_drain.out_beat[10]$_SDFF_PP0_``
-     - ``u_matcher.u_ref_row_bank.g_slot[2].value[174]$_DFF_P_``
+     - ``u_matcher.u_ref_row_bank.g_row[1].value[155]$_DFF_P_``
+     - ``u_drain.u_fifo.g_slot[2].slot[2]$_DFF_P_``
    * - 6
      - clk
      - 1,151
      - inverted
-     - ``u_drain.out_user[15]$_SDFF_PP0_``
+     - ``u_drain.u_fifo.g_slot[2].slot[80]$_DFF_P_``
      - ``u_weight.g_robust[2].u_robust_table.value[2]$_DFF_P_``
    * - 7
      - clk
@@ -596,12 +607,12 @@ chain file and compares what comes out. Run it on the final netlist with:
 
    python3 scripts/scan_shift.py build/flow/6_final.v build/flow/reports/scan_chains.txt
 
-In the sign-off run of full-2 all nine chains of the final netlist shifted
+In the sign-off run of full-4 all nine chains of the final netlist shifted
 3,488 cycles without error:
 
 .. code-block:: text
 
-   scan_shift: PASS, 9 chains shift 3488 cycles without error (1672 s)
+   scan_shift: PASS, 9 chains shift 3488 cycles without error (1533 s)
 
 Estimates
 ---------

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow from a committed state. Setup slack is at SS
 with 5% OCV and 30 ps of uncertainty, with ideal clocks before the clock tree
 and propagated ones after it; hold is at FF and is not repaired before the
-clock tree. The slack of full-1 and full-2 is the sign-off command's, with
+clock tree. The slack of full-1, full-2 and full-4 is the sign-off command's, with
 extracted parasitics, the worst over SS, TT and FF for hold. Overflow and DRC count are for global and detailed routing. Area
 is the standard-cell area of the placed design, without taps and macros.
 
@@ -189,3 +189,26 @@ is the standard-cell area of the placed design, without taps and macros.
      -
      -
      - cts-4.rst
+   * - full-3
+     - 0df08c5
+     - GDS, power checks alone (not signed off)
+     - +36.1
+     - 0.0
+     - +10.0
+     - 0
+     - 0 router
+     - 68,283
+     -
+     - full-3.rst
+   * - full-4
+     - 4bed0ab, views and sign-off efb7396
+     - GDS and full sign-off (SIGNOFF PASS, every own check passes);
+       release 1.0
+     - +20.7
+     - 0.0
+     - +9.9
+     - 0
+     - 0 router, 0 deck
+     - 68,006
+     - 9,425
+     - full-4.rst
