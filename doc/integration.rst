@@ -16,7 +16,7 @@ Views
 -----
 
 ``make views`` writes every view from the final database
-(``build/flow/6_final.odb``) and its GDS. It took about 9 minutes on run
+(``build/flow/6_final.odb``) and its GDS. It took about 11 minutes on run
 full-4's database.
 
 .. list-table::

@@ -4,9 +4,9 @@ full-3: the tree with its delay below the gates, routed
 ``make global-route THREADS=8``, ``make eco THREADS=14`` and ``make views
 THREADS=14`` from an empty build folder at commit 0df08c5 (the clock tree of
 trials t15 and t16 in runs/cts-4.rst, taken together). The build machine was
-new, and every stage ran again from synthesis; it ran about twice as fast as
-the one of full-2. Synthesis, the floorplan and placement gave the same
-netlist and placement as full-2 (63,021 cells, the same scan chains).
+new, and every stage ran again from synthesis. Synthesis gave the same
+63,021 cells as full-2; whether the placement is the same as full-2's was not
+compared, since full-2's databases were on the replaced machine.
 
 .. list-table::
    :header-rows: 1
@@ -19,10 +19,11 @@ netlist and placement as full-2 (63,021 cells, the same scan chains).
      - 63,021 cells
    * - floorplan
      - 79 s
-     - as in full-2
+     - the same outline and macros
    * - placement
      - 421 s
-     - as in full-2
+     - 8 scan chains of 1,151 and 1,152 and one of 89, 15,285 um of scan
+       wire
    * - clock tree
      - 363 s
      - 130 gates with 198 region copies, 700 leaf buffers, 37 ungated
