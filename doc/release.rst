@@ -6,7 +6,12 @@ with the stage inputs of commit 4bed0ab and the committed views of commit
 efb7396. ``make signoff`` ran on a clean checkout of efb7396 whose build
 folder held full-4's stages, and ``signoff run signoff/dianthus.toml
 --release`` followed on the same checkout and database (both on
-2026-12-21). The commits after efb7396 add run records and documents only.
+2026-12-21). Both give SIGNOFF PASS: 29 checks pass in the first and 30 in
+the release run, where the record check compares the figures with
+runs/signoff.csv; frozen, antenna, levels and faults have nothing to judge.
+The commits after efb7396 add run records and documents, the figures that
+the first run wrote to runs/signoff.csv, and the removal of the power-ratio
+row from signoff/pending; none changes a stage input or a view.
 
 What it signs off
 -----------------

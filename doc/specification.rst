@@ -691,7 +691,7 @@ tile stream and APB. Setup is checked at SS with 30 ps of uncertainty, hold at
 FF with 10 ps, and 5% OCV on cells and nets. The placed design must have setup
 slack within 50 ps of the period before the clock tree. Hold buffers, budgeted at
 5,000 to 7,000 cells mostly at macro inputs and on scan paths, are counted in
-the placed size. Run full-2 needed 1,767, with the scan chains ordered by
+the placed size. Runs full-2 and full-4 needed 1,767 and 1,746, with the scan chains ordered by
 clock leaf and the kit's delay cells used for hold.
 
 Test

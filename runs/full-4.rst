@@ -197,5 +197,50 @@ SPEF at TT:
      - 49.5
      - 55.7
 
-The release run (``signoff run signoff/dianthus.toml --release``) followed
-on the same clone and database; its result is in the next section.
+Release run
+-----------
+
+``signoff run signoff/dianthus.toml --release -j 12`` followed on the same
+clone and database, and took about 44 minutes. signoff/pending at efb7396
+still held the project's own power-ratio row next to the placed-size row;
+the command does not judge the project's own rows, and the power-ratio row
+was removed after these runs, since both ratios pass. The record check now compared
+the figures with the runs/signoff.csv just written:
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   frozen       the configuration freezes nothing
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  bench        16 of 16 items passed, 206 s
+   PASS  clocks       16 of 16 items passed, 1320 s
+   PASS  constrained  19 of 19 items passed, 1320 s
+   PASS  corners      11 of 11 items passed, 678 s
+   PASS  coverage     3 of 3 items passed, 416 s
+   PASS  crossings    9 of 9 items passed, 601 s
+   PASS  design       14 of 14 items passed, 65 s
+   PASS  drc          3 of 3 items passed, 1465 s
+   PASS  electrical   13 of 13 items passed, 664 s
+   PASS  equiv        6 of 6 items passed, 263 s
+   PASS  exceptions   3 of 3 items passed, 1318 s
+   PASS  gatesim      24 of 24 items passed, 602 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  grid         7 of 7 items passed, 556 s
+   PASS  ir           2 of 2 items passed, 1352 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          7 of 7 items passed, 694 s
+   PASS  macros       15 of 15 items passed, 1066 s
+   PASS  mutants      2 of 2 items passed, 1506 s
+   PASS  parasitics   3 of 3 items passed, 668 s
+   PASS  placement    4 of 4 items passed, 462 s
+   PASS  power        4 of 4 items passed, 1008 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  record       19 of 19 items passed, 0 s
+   PASS  routing      6 of 6 items passed, 1506 s
+   PASS  rtl          7 of 7 items passed, 2513 s
+   PASS  sdc          21 of 21 items passed, 1321 s
+   PASS  size         2 of 2 items passed, 87 s
+   PASS  slack        36 of 36 items passed, 677 s
+   PASS  structure    7 of 7 items passed, 100 s
+   SIGNOFF PASS dianthus: 30 passed; not applicable: frozen, antenna, levels, faults

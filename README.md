@@ -17,7 +17,8 @@ views and sign-off at commit efb7396, run on 2026-12-21 (doc/release.rst).
 pass; frozen, antenna, levels, faults and record have nothing to judge), and
 every one of the project's own checks passes on the same database, the idle
 and half-rate power ratios among them. The release run (`signoff run signoff/dianthus.toml --release`) on the same
-checkout and database is recorded in runs/full-4.rst.
+checkout and database also gives SIGNOFF PASS (30 checks pass; frozen,
+antenna, levels and faults have nothing to judge; runs/full-4.rst).
 The placed size stays open in signoff/pending (68,006 cells against the
 architecture's estimate of about 50,000).
 
