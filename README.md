@@ -31,7 +31,7 @@ figures come from the present bench.
 | target | specification | measured | run |
 |---|---|---|---|
 | function | bit-exact against the model | 12 of 12 bench runs pass on the RTL; gate-level bench passes on the synthesized and final netlists | full-4 sign-off, `bench`, `gatesim` |
-| throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles); 160 at SAD_LANES = 5 and 10 on the RTL | full-4 sign-off, `bench`; `make bench-lanes` in the CI run of commit 7db3150 |
+| throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles); 160 at SAD_LANES = 5 and 10 on the RTL | full-4 sign-off, `bench`; `make bench-lanes` in the CI run of commit b824e74 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors change no port (tb/README.rst) | full-4 sign-off, `mutants` |
 | coverage | 90% of lines and branches | 100% lines, 98.9% branches | full-4 sign-off, `coverage` |
 | equivalence | final netlist equal to the synthesized one | passes (scan_en = 0) | full-4 sign-off, `equiv` |
