@@ -368,6 +368,20 @@ def framing():
     frame(1, 1, 1, False, 0x4109)
     expect(frame(2, 1, 1, True, 0x4109, length=151), "dropped", "length")
 
+    # Last frame of ten beats right behind accepted frame 14, closing its tile while frame 14 accumulates
+    for k in range(15):
+        frame(k, 0, 2, False, 0x4111)
+    expect(frame(15, 0, 2, True, 0x4111, length=10), "dropped", "length")
+
+    # Frame 1 followed at once by the next tile's frame 0
+    frame(0, 1, 2, False, 0x4112)
+    frame(1, 1, 2, False, 0x4112)
+    check(frame(0, 2, 2, False, 0x4113).closed_before, "frame 0 of tile 4113 must close tile 4112")
+
+    # ENABLE cleared during frame 1, closing the tile right behind it
+    dx, dy = motions[1]
+    case.disable_during(40, 1, False, 0x4113, burst.window(1, 2, 2, dx, dy))
+
     # Stray window with another tag and the last-frame flag inside tile 7
     for k in range(6):
         frame(k, 3, 1, False, 0x0007)
@@ -396,9 +410,10 @@ def framing():
             expect(judgement, "dropped", "length" if judgement.length < model.WINDOW_BEATS else "no_tile")
 
     result = case.finish()
-    seven = [tile for tile in result.tiles if tile.tag == 0x0007]
-    check(len(seven) == 1 and seven[0].frames == 16 and not seven[0].incomplete,
-          "tile 7 must leave complete with 16 frames")
+    for tag, frames, incomplete in ((0x0007, 16, 0), (0x4111, 15, 1), (0x4112, 2, 1), (0x4113, 2, 1)):
+        tiles = [tile for tile in result.tiles if tile.tag == tag]
+        check(len(tiles) == 1 and tiles[0].frames == frames and tiles[0].incomplete == incomplete,
+              f"tile {tag:04x} must leave once with {frames} frames and incomplete flag {incomplete}")
     return result
 
 
