@@ -33,7 +33,9 @@ export SDC = flow/constraints/func.sdc
 
 # Content stamps
 # A stage runs again when the content of its inputs or its settings change, not their dates. Its stamp holds a
-# hash of both and is rewritten only when the hash differs.
+# hash of both and is rewritten only when the hash differs. Stamp commands start with + so that they run under
+# make -n too, which then lists only the stages that would run. The rules after a stage hash that stage's stamp
+# in place of its database, which would take about a second a rule to hash, and follow the database's date.
 stamp = mkdir -p $(STAMP_DIR) && { cat $(2) && echo '$(3)'; } | sha256sum > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
@@ -49,8 +51,8 @@ run_stage = mkdir -p $(LOG_DIR) $(REPORT_DIR) && start=$$(date +%s) && echo "flo
 SYNTH_INPUTS = $(RTL_FILES) flow/synth.tcl flow/synth_report.py
 synth: $(NETLIST)
 $(STAMP_DIR)/synth: FORCE
-	@test -f $(RTL_DIR)/dianthus.sv || { echo "flow: $(RTL_DIR)/dianthus.sv is missing"; exit 1; }
-	@$(call stamp,$@,$(SYNTH_INPUTS),SAD_LANES=$(SAD_LANES) PERIOD=$(CLOCK_PERIOD_PS) RTL=$(RTL_FILES))
+	@+test -f $(RTL_DIR)/dianthus.sv || { echo "flow: $(RTL_DIR)/dianthus.sv is missing"; exit 1; }
+	@+$(call stamp,$@,$(SYNTH_INPUTS),SAD_LANES=$(SAD_LANES) PERIOD=$(CLOCK_PERIOD_PS) RTL=$(RTL_FILES))
 $(NETLIST): $(STAMP_DIR)/synth
 	@echo "flow: synthesis with SAD_LANES=$(SAD_LANES)"
 	@$(call run_stage,1_synth,RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
@@ -61,7 +63,7 @@ FLOORPLAN_INPUTS = $(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan_replac
 	flow/pdn.tcl flow/checks.tcl
 floorplan: $(FLOORPLAN_DB)
 $(STAMP_DIR)/floorplan: $(NETLIST) FORCE
-	@$(call stamp,$@,$(FLOORPLAN_INPUTS),)
+	@+$(call stamp,$@,$(FLOORPLAN_INPUTS),)
 $(FLOORPLAN_DB): $(STAMP_DIR)/floorplan $(NETLIST)
 	@$(call run_stage,2_floorplan,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/floorplan.tcl)
 
@@ -72,19 +74,24 @@ export FLOW_EFFORT
 PLACE_INPUTS = $(FLOORPLAN_DB) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(SDC)
 place: $(REPORT_DIR)/3_place_summary.txt images
 $(STAMP_DIR)/place: $(FLOORPLAN_DB) FORCE
-	@$(call stamp,$@,$(PLACE_INPUTS),EFFORT=$(FLOW_EFFORT))
+	@+$(call stamp,$@,$(PLACE_INPUTS),EFFORT=$(FLOW_EFFORT))
 $(PLACE_DB): $(STAMP_DIR)/place $(FLOORPLAN_DB)
 	@$(call run_stage,3_place,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/place.tcl)
 
 # Placement reports
-$(REPORT_DIR)/3_place_summary.txt: $(PLACE_DB) flow/report.tcl
+PLACE_REPORT_INPUTS = $(STAMP_DIR)/place flow/setup.tcl flow/report.tcl $(SDC)
+$(STAMP_DIR)/place_report: $(PLACE_DB) FORCE
+	@+$(call stamp,$@,$(PLACE_REPORT_INPUTS),)
+$(REPORT_DIR)/3_place_summary.txt: $(STAMP_DIR)/place_report $(PLACE_DB)
 	@$(call run_stage,3_place_report,REPORT_DB=$(PLACE_DB) REPORT_STAGE=3_place \
 		$(OPENROAD) -no_init -threads $(THREADS) -exit flow/report.tcl)
 
 # Layout pictures
 IMAGES = $(REPORT_DIR)/3_place_layout.png $(REPORT_DIR)/3_place_congestion.png
 images: $(IMAGES)
-$(IMAGES) &: $(PLACE_DB) flow/images.tcl
+$(STAMP_DIR)/place_images: $(PLACE_DB) FORCE
+	@+$(call stamp,$@,$(STAMP_DIR)/place flow/images.tcl,)
+$(IMAGES) &: $(STAMP_DIR)/place_images $(PLACE_DB)
 	@$(call run_stage,3_place_images,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/images.tcl)
 
 # Clock tree
@@ -92,7 +99,7 @@ export CTS_DB = $(FLOW_DIR)/4_cts.odb
 CTS_INPUTS = $(PLACE_DB) flow/setup.tcl flow/cts.tcl flow/checks.tcl $(SDC)
 cts: $(CTS_DB)
 $(STAMP_DIR)/cts: $(PLACE_DB) FORCE
-	@$(call stamp,$@,$(CTS_INPUTS),)
+	@+$(call stamp,$@,$(CTS_INPUTS),)
 $(CTS_DB): $(STAMP_DIR)/cts $(PLACE_DB)
 	@$(call run_stage,4_cts,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/cts.tcl)
 
@@ -101,7 +108,7 @@ export GRT_DB = $(FLOW_DIR)/5_1_grt.odb
 GRT_INPUTS = $(CTS_DB) flow/setup.tcl flow/global_route.tcl flow/checks.tcl $(SDC)
 global-route: $(GRT_DB)
 $(STAMP_DIR)/global_route: $(CTS_DB) FORCE
-	@$(call stamp,$@,$(GRT_INPUTS),)
+	@+$(call stamp,$@,$(GRT_INPUTS),)
 $(GRT_DB): $(STAMP_DIR)/global_route $(CTS_DB)
 	@$(call run_stage,5_1_grt,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/global_route.tcl)
 
@@ -110,7 +117,7 @@ export ROUTE_DB = $(FLOW_DIR)/5_2_route.odb
 ROUTE_INPUTS = $(GRT_DB) flow/setup.tcl flow/detail_route.tcl
 route: $(ROUTE_DB)
 $(STAMP_DIR)/route: $(GRT_DB) FORCE
-	@$(call stamp,$@,$(ROUTE_INPUTS),)
+	@+$(call stamp,$@,$(ROUTE_INPUTS),)
 $(ROUTE_DB): $(STAMP_DIR)/route $(GRT_DB)
 	@$(call run_stage,5_2_route,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/detail_route.tcl)
 
@@ -119,30 +126,39 @@ export ECO_DB = $(FLOW_DIR)/5_3_eco.odb
 ECO_INPUTS = $(ROUTE_DB) flow/setup.tcl flow/eco.tcl $(SDC)
 eco: $(ECO_DB)
 $(STAMP_DIR)/eco: $(ROUTE_DB) FORCE
-	@$(call stamp,$@,$(ECO_INPUTS),)
+	@+$(call stamp,$@,$(ECO_INPUTS),)
 $(ECO_DB): $(STAMP_DIR)/eco $(ROUTE_DB)
 	@$(call run_stage,5_3_eco,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco.tcl)
 
 # Global route pictures
 GRT_IMAGES = $(REPORT_DIR)/5_1_grt_layout.png $(REPORT_DIR)/5_1_grt_congestion.png
-$(GRT_IMAGES) &: $(GRT_DB) flow/grt_images.tcl
+$(STAMP_DIR)/grt_images: $(GRT_DB) FORCE
+	@+$(call stamp,$@,$(STAMP_DIR)/global_route flow/grt_images.tcl,)
+$(GRT_IMAGES) &: $(STAMP_DIR)/grt_images $(GRT_DB)
 	@$(call run_stage,5_1_grt_images,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/grt_images.tcl)
 
-# Fill, final views and GDS
+# Fill and final database
 export FINAL_DB = $(FLOW_DIR)/6_final.odb
 FINAL_GDS = $(FLOW_DIR)/6_final.gds
 FINAL_IMAGES = $(REPORT_DIR)/6_final_layout.png $(REPORT_DIR)/6_final_layout_small.png $(REPORT_DIR)/6_final_clock_tree.png
 FINAL_INPUTS = $(ECO_DB) flow/setup.tcl flow/final.tcl flow/checks.tcl $(SDC)
 final: $(FINAL_GDS) $(GRT_IMAGES) $(FINAL_IMAGES)
 $(STAMP_DIR)/final: $(ECO_DB) FORCE
-	@$(call stamp,$@,$(FINAL_INPUTS),)
+	@+$(call stamp,$@,$(FINAL_INPUTS),)
 $(FINAL_DB): $(STAMP_DIR)/final $(ECO_DB)
 	@$(call run_stage,6_final,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/final.tcl)
-$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+
+# GDS stream of the final DEF
+$(STAMP_DIR)/gds: $(FINAL_DB) FORCE
+	@+$(call stamp,$@,$(STAMP_DIR)/final flow/gds.py,)
+$(FINAL_GDS): $(STAMP_DIR)/gds $(FINAL_DB)
 	@$(call run_stage,6_gds,$(PYTHON) flow/gds.py $(FLOW_DIR)/6_final.def $@)
 
 # Pictures of the routed block and its clock tree
-$(FINAL_IMAGES) &: $(FINAL_DB) flow/final_images.tcl
+FINAL_IMAGES_INPUTS = $(STAMP_DIR)/final flow/setup.tcl flow/final_images.tcl $(SDC)
+$(STAMP_DIR)/final_images: $(FINAL_DB) FORCE
+	@+$(call stamp,$@,$(FINAL_IMAGES_INPUTS),)
+$(FINAL_IMAGES) &: $(STAMP_DIR)/final_images $(FINAL_DB)
 	@$(call run_stage,6_final_images,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/final_images.tcl)
 
 # Hand-off views
@@ -160,23 +176,38 @@ VIEW_FILES = $(VIEW_ABSTRACT) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
 .PHONY: views
 views: $(FINAL_GDS) $(VIEW_FILES)
 	@mkdir -p views
-	@cp $(VIEWS_DIR)/dianthus.lef $(VIEW_LIBS) views/
-	@echo "views: LEF and Liberty copied from $(VIEWS_DIR) to views/"
-$(VIEW_ABSTRACT) &: $(FINAL_DB) flow/setup.tcl flow/abstract.tcl
+	@for file in $(VIEWS_DIR)/dianthus.lef $(VIEW_LIBS); do \
+		cmp -s $$file views/$${file##*/} || { cp $$file views/ && echo "views: copied $$file to views/"; }; \
+	done
+$(STAMP_DIR)/views_abstract: $(FINAL_DB) FORCE
+	@+$(call stamp,$@,$(STAMP_DIR)/final flow/setup.tcl flow/abstract.tcl,)
+$(VIEW_ABSTRACT) &: $(STAMP_DIR)/views_abstract $(FINAL_DB)
 	@mkdir -p $(VIEWS_DIR)
 	@$(call run_stage,views_abstract,VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/abstract.tcl)
 
 # The timing models are written from the functional SDC without its port drivers, which write_timing_model
 # would count into every arc.
-$(VIEWS_DIR)/func_model.sdc: $(SDC)
+$(STAMP_DIR)/func_model: FORCE
+	@+$(call stamp,$@,$(SDC),)
+$(VIEWS_DIR)/func_model.sdc: $(STAMP_DIR)/func_model
 	@mkdir -p $(VIEWS_DIR)
-	@sed '/^set_driving_cell /d' $< > $@
+	@sed '/^set_driving_cell /d' $(SDC) > $@
 	@if grep -n set_driving_cell $@; then echo "views: set_driving_cell left in $@"; rm $@; exit 1; fi
-$(VIEWS_DIR)/dianthus_%.lib $(VIEWS_DIR)/dianthus_%.spef: $(FINAL_DB) $(VIEWS_DIR)/func_model.sdc flow/setup.tcl flow/views.tcl
+
+# One timing model and SPEF a corner
+VIEW_STAMPS = $(VIEW_CORNERS:%=$(STAMP_DIR)/views_%)
+$(VIEW_STAMPS): $(STAMP_DIR)/views_%: $(FINAL_DB) $(VIEWS_DIR)/func_model.sdc FORCE
+	@+$(call stamp,$@,$(STAMP_DIR)/final $(VIEWS_DIR)/func_model.sdc flow/setup.tcl flow/views.tcl,CORNER=$*)
+$(VIEWS_DIR)/dianthus_%.lib $(VIEWS_DIR)/dianthus_%.spef: $(STAMP_DIR)/views_% $(FINAL_DB)
 	@$(call run_stage,views_$*,VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/func_model.sdc \
 		$(OPENROAD) -no_init -threads $(THREADS) -exit flow/views.tcl)
-$(VIEWS_DIR)/dianthus_%.sdc: flow/constraints/%.sdc $(FINAL_DB) $(VIEW_SPEFS) flow/setup.tcl flow/mode_sdc.tcl
-	@$(call run_stage,views_sdc_$*,VIEW_MODE=$* VIEW_SOURCE_SDC=$< VIEWS_DIR=$(VIEWS_DIR) \
+
+# One SDC a mode
+MODE_STAMPS = $(VIEW_MODES:%=$(STAMP_DIR)/views_sdc_%)
+$(MODE_STAMPS): $(STAMP_DIR)/views_sdc_%: $(FINAL_DB) $(VIEW_SPEFS) FORCE
+	@+$(call stamp,$@,flow/constraints/$*.sdc $(STAMP_DIR)/final $(VIEW_STAMPS) flow/setup.tcl flow/mode_sdc.tcl,)
+$(VIEWS_DIR)/dianthus_%.sdc: $(STAMP_DIR)/views_sdc_% $(FINAL_DB) $(VIEW_SPEFS)
+	@$(call run_stage,views_sdc_$*,VIEW_MODE=$* VIEW_SOURCE_SDC=flow/constraints/$*.sdc VIEWS_DIR=$(VIEWS_DIR) \
 		$(OPENROAD) -no_init -threads $(THREADS) -exit flow/mode_sdc.tcl)
 
 # Floorplan and scan targets on the placed design
@@ -292,7 +323,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 OWN_DIR = $(SIGNOFF_DIR)/own
 .PHONY: signoff signoff-run power-runs power-ratios own-checks
-signoff: $(FINAL_GDS) $(GRT_IMAGES)
+signoff: $(FINAL_GDS) $(GRT_IMAGES) $(FINAL_IMAGES) $(VIEW_FILES)
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/failed
 	-@$(MAKE) --no-print-directory -k -j 3 signoff-run power-runs own-checks || touch $(OWN_DIR)/failed
