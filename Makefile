@@ -141,8 +141,10 @@ $(GRT_IMAGES) &: $(STAMP_DIR)/grt_images $(GRT_DB)
 export FINAL_DB = $(FLOW_DIR)/6_final.odb
 FINAL_GDS = $(FLOW_DIR)/6_final.gds
 FINAL_IMAGES = $(REPORT_DIR)/6_final_layout.png $(REPORT_DIR)/6_final_layout_small.png $(REPORT_DIR)/6_final_clock_tree.png
+FINAL_REPORTS = $(REPORT_DIR)/6_final_func_gate_slew_tt.txt $(REPORT_DIR)/6_final_func_setup_ss.txt \
+	$(REPORT_DIR)/6_final_shift_setup_ss.txt $(REPORT_DIR)/6_final_func_hold_ff.txt $(REPORT_DIR)/6_final_shift_hold_ff.txt
 FINAL_INPUTS = $(ECO_DB) flow/setup.tcl flow/final.tcl flow/checks.tcl $(SDC)
-final: $(FINAL_GDS) $(GRT_IMAGES) $(FINAL_IMAGES)
+final: $(FINAL_GDS) $(GRT_IMAGES) $(FINAL_IMAGES) $(FINAL_REPORTS)
 $(STAMP_DIR)/final: $(ECO_DB) FORCE
 	@+$(call stamp,$@,$(FINAL_INPUTS),)
 $(FINAL_DB): $(STAMP_DIR)/final $(ECO_DB)
@@ -160,6 +162,20 @@ $(STAMP_DIR)/final_images: $(FINAL_DB) FORCE
 	@+$(call stamp,$@,$(FINAL_IMAGES_INPUTS),)
 $(FINAL_IMAGES) &: $(STAMP_DIR)/final_images $(FINAL_DB)
 	@$(call run_stage,6_final_images,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/final_images.tcl)
+
+# Final reports
+# The clock-pin slew of every clock gate at TT, and the worst setup paths at SS and hold paths at FF in each mode,
+# all on the final SPEF. Each report has a session of its own, at one corner and in one mode, because with several
+# corners loaded one corner's view can take another's delays. A report is named MODE_CHECK_CORNER.
+REPORT_STAMPS = $(FINAL_REPORTS:$(REPORT_DIR)/6_final_%.txt=$(STAMP_DIR)/report_%)
+report_words = $(subst _, ,$*)
+$(REPORT_STAMPS): $(STAMP_DIR)/report_%: $(FINAL_DB) FORCE
+	@+$(call stamp,$@,$(STAMP_DIR)/final flow/setup.tcl flow/final_reports.tcl \
+		flow/constraints/$(firstword $(report_words)).sdc,)
+$(FINAL_REPORTS): $(REPORT_DIR)/6_final_%.txt: $(STAMP_DIR)/report_% $(FINAL_DB)
+	@$(call run_stage,6_final_$*,REPORT_MODE=$(firstword $(report_words)) REPORT_CHECK=$(word 2,$(report_words)) \
+		REPORT_CORNER=$(lastword $(report_words)) REPORT_SPEF=$(FLOW_DIR)/6_final.spef REPORT_FILE=$@ \
+		$(OPENROAD) -no_init -threads $(THREADS) -exit flow/final_reports.tcl)
 
 # Hand-off views
 # The abstract, both netlists, the SPEF and a timing model at each corner, and the SDC of each mode, under
@@ -323,7 +339,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 OWN_DIR = $(SIGNOFF_DIR)/own
 .PHONY: signoff signoff-run power-runs power-ratios own-checks
-signoff: $(FINAL_GDS) $(GRT_IMAGES) $(FINAL_IMAGES) $(VIEW_FILES)
+signoff: $(FINAL_GDS) $(GRT_IMAGES) $(FINAL_IMAGES) $(FINAL_REPORTS) $(VIEW_FILES)
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/failed
 	-@$(MAKE) --no-print-directory -k -j 3 signoff-run power-runs own-checks || touch $(OWN_DIR)/failed
