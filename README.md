@@ -38,7 +38,7 @@ figures come from the present bench.
 | setup | no violation, every mode and corner | passes, worst +20.7 ps at SS | full-4 sign-off, `slack` |
 | hold | no violation, every mode and corner | passes, worst +9.9 ps at FF | full-4 sign-off, `slack` |
 | clock insertion and skew | at most 350 ps and 80 ps, every sink, every corner | clk 309.5 ps and 49.6 ps at SS, 244.3 and 38.4 at TT, 213.1 and 37.4 at FF (13 macro clock pins included); pclk 113.7 and 29.6 ps at SS | full-4, scripts/clock_tree.py on the final database |
-| clock-pin slew | at most 60 ps at TT | 55.7 ps at the worst register clock pin; 49.6 ps at the worst clock-gate clock pin | full-4 sign-off, `clocks` (register pins); the gate pins from a slew report at TT on full-4's final database with its SPEF, run for runs/full-4.rst and not kept in the repository |
+| clock-pin slew | at most 60 ps at TT | 55.7 ps at the worst register clock pin; 49.6 ps at the worst clock-gate clock pin | full-4 sign-off, `clocks` (register pins); the gate pins from `make final` on full-4's final database with its SPEF (`build/flow/reports/6_final_func_gate_slew_tt.txt`) |
 | ports | a buffer at every port | passes | full-4 sign-off, `electrical` |
 | routing and DRC | no marker | none | full-4 sign-off, `routing`, `drc` |
 | LVS, grid, IR drop | clean, static drop at most 2% | pass, drop 1.90% | full-4 sign-off, `lvs`, `grid`, `ir` |
@@ -79,9 +79,6 @@ utilization on the synthesized netlist, and the locked limits hold it there.
   317.5 ps of slew at SS against the 320 ps limit (u_matcher.u_next_gate's
   fourth region copy), the worst register clock pin 55.7 ps at TT against
   60 ps, and hold +9.9 ps at FF.
-- GDS, views and pictures are rebuilt by date, not by content: in a new
-  checkout of an unchanged design, make writes them again (about 10 minutes)
-  before the sign-off run.
 
 ## Layout of the repository
 
