@@ -36,7 +36,13 @@ export SDC = flow/constraints/func.sdc
 # hash of both and is rewritten only when the hash differs. Stamp commands start with + so that they run under
 # make -n too, which then lists only the stages that would run. The rules after a stage hash that stage's stamp
 # in place of its database, which would take about a second a rule to hash, and follow the database's date.
-stamp = mkdir -p $(STAMP_DIR) && { cat $(2) && echo '$(3)'; } | sha256sum > $(1).new && \
+#
+# Under make -n, a database that an earlier stage would write may not exist yet. Its stamp is then left as it is,
+# because the stage after it is listed anyway when the earlier one is.
+DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+stamp = mkdir -p $(STAMP_DIR) && \
+	if [ -n '$(DRY_RUN)' ]; then for file in $(2); do test -e $$file || exit 0; done; fi && \
+	{ cat $(2) && echo '$(3)'; } | sha256sum > $(1).new && \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 # Stage runner
