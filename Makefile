@@ -38,7 +38,8 @@ export SDC = flow/constraints/func.sdc
 # in place of its database, which would take about a second a rule to hash, and follow the database's date.
 #
 # Under make -n, a database that an earlier stage would write may not exist yet. Its stamp is then left as it is,
-# because the stage after it is listed anyway when the earlier one is.
+# because the stage after it is listed anyway when the earlier one is. A dry run does record changed inputs in the
+# stamps, so their stages run at the next make even when the change has been undone.
 DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
 stamp = mkdir -p $(STAMP_DIR) && \
 	if [ -n '$(DRY_RUN)' ]; then for file in $(2); do test -e $$file || exit 0; done; fi && \
