@@ -237,7 +237,7 @@ $(VIEWS_DIR)/dianthus_%.sdc: $(STAMP_DIR)/views_sdc_% $(FINAL_DB) $(VIEW_SPEFS)
 check-floorplan: $(PLACE_DB)
 	@$(OPENROAD) -python -exit flow/check_floorplan.py $(PLACE_DB) $(FLOORPLAN_DB) 2>&1 | sed -nE '/^(PASS|FAIL|INFO|check):|^(PASS|FAIL|INFO)  |Error|Traceback/,$$p' 
 
-# The floorplan check must fail on a layout with a turned macro
+# The floorplan check must fail on a layout with a turned macro, a macro 5 um from an edge and a broken chain
 BAD_DB = $(FLOW_DIR)/bad/3_place_bad.odb
 check-floorplan-fails: $(PLACE_DB)
 	@mkdir -p $(dir $(BAD_DB))
@@ -245,6 +245,7 @@ check-floorplan-fails: $(PLACE_DB)
 	@if $(OPENROAD) -python -exit flow/check_floorplan.py $(BAD_DB) $(FLOORPLAN_DB) > $(dir $(BAD_DB))check.log 2>&1; then \
 		echo "check: the bad layout passed the floorplan check"; exit 1; fi
 	@grep -E '^FAIL  u_ref_raw orientation' $(dir $(BAD_DB))check.log
+	@grep -E '^FAIL  u_luma_store edge clearance' $(dir $(BAD_DB))check.log
 	@grep -E '^FAIL  scan chains' $(dir $(BAD_DB))check.log
 	@echo "check: the floorplan check fails on the bad layout, as it must"
 

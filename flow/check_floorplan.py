@@ -26,7 +26,7 @@ POWER_LAYERS = ["M8", "M9"]
 
 # Floorplan of the specification at a 175 um core: lower-left corner, orientation
 PLAN = {
-    "u_luma_store": (5.0, 128.0, "MY"),
+    "u_luma_store": (0.0, 128.0, "MY"),
     "u_ref_luma": (50.0, 128.0, "R0"),
     "u_window_store0": (113.0, 91.0, "MY"),
     "u_window_store1": (144.0, 91.0, "R0"),
