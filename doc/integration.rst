@@ -508,9 +508,11 @@ the block, so hold each low for at least three cycles of its clock.
 rst_n is the ARESETn of both streams. Reset the fetcher's window-stream master
 and the normalizer's tile-stream slave with it. A tile packet that rst_n cuts
 is lost, and a normalizer that was not reset would join the rest of its beats
-to the next tile. A fetcher that was not reset loses only the window it was
-sending, because the block takes the first beat after reset as the start of a
-window.
+to the next tile. A fetcher that was not reset loses the rest of the tile it
+was sending. The block takes the first beat after reset as the start of a
+window and has no tile open, so it drops the rest of that window for its
+length and every later frame of the tile for having no open tile. Acceptance
+resumes at the next frame 0 (the interface, section Resets).
 
 presetn resets only the APB bridge and its handshake. Windows and tiles flow on
 while it is low, and no register changes.

@@ -335,9 +335,17 @@ synchronizer clears, s_win_tready and m_tile_tvalid are low and every APB
 access completes with PSLVERR and no effect. An APB access whose request the
 core sees before the reset completes normally and keeps its effect until the
 reset clears the register. A tile cut by the reset is lost, so the fetcher's
-and the normalizer's stream interfaces must be reset by rst_n too. A fetcher
-that was not reset loses only the window it was sending, since the first beat
-after reset starts a window.
+and the normalizer's stream interfaces must be reset by rst_n too.
+
+A fetcher that was not reset loses the rest of its tile. The block takes none
+of its beats until software sets ENABLE again, which the reset cleared. The
+first beat taken then starts a window, and no tile is open, so the rest of the
+window the fetcher was sending is dropped for its length (LENGTH_ERR). Every
+later window of that tile is dropped because no tile is open (NO_TILE_ERR),
+and each drop counts in DROP_COUNT. Acceptance resumes at the fetcher's next
+frame 0. For example, a reset at beat 70 of frame 6 of a 16-frame tile drops
+ten windows (the last 90 beats of frame 6, then frames 7 to 15), and the tile
+gives no output.
 
 A reset of pclk alone (presetn low, rst_n high) resets the bridge and the core
 half of the handshake. Windows and tiles flow on, and no register changes. An
