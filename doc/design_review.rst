@@ -4,7 +4,9 @@ Design review
 Each finding of the plan's review is listed below with its failing case, a
 severity, the fix taken into the specification, and the test or run that
 covers it. Findings R-12 and R-13 came up later, when the framing rules and
-the handshake were written down in full.
+the handshake were written down in full. Findings DR-14 to DR-17 came from the
+review of the macro clock change planned for release 1.1, and three of them
+concern parts of release 1.0 that the change builds on.
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +132,59 @@ the handshake were written down in full.
        synchronizer in the clk domain.
      - bench runs pclk_reset and clk_reset; the four-state simulation of
        scripts/four_state_sim.py
+   * - DR-14
+     - Frame 15 with the last flag and TLAST on beat 9 follows an accepted
+       frame 14 at full rate. It is dropped about cycle 10 of its slot, while
+       frame 14 is still a slot behind in the accumulator, so a drain started
+       at the drop would read row 0 before frame 14 updates it. The framing
+       run dropped its last frame only at beat 151, after those reads, and
+       could not show it.
+     - medium
+     - A close by a dropped window, a new frame 0 or a cleared ENABLE travels
+       through the end queue and takes effect when its slot leaves the
+       accumulator (the specification, section Unit boundaries). The RTL
+       already works so, and no change was needed.
+     - bench run framing: a 10-beat last frame right behind accepted frame
+       14, a frame 0 right behind frame 1, and a clear of ENABLE right behind
+       an accepted frame, at full rate, each tile bit-exact with its frame
+       count and TUSER bit 21
+   * - DR-15
+     - Nothing notices a macro clock gate that never closes. With every macro
+       enable tied to 1, the bench, equivalence, timing, both standard-cell
+       power ratios and the gating share all pass, and the block stays at
+       50.4 mW at idle.
+     - medium
+     - Release 1.1: each memory wrapper asserts that every access has an
+       enabled clock edge, and a project check fails when the macros' part of
+       the idle power is above their leakage and the specification's figure
+       for each macro. Release 1.0.1 has no macro clock gates, so the case
+       cannot arise in it.
+     - open until release 1.1: the idle power run on the final netlist, with
+       the check seen to fail once on release 1.0's report
+   * - DR-16
+     - The interface and the integration notes said that a fetcher that was
+       not reset loses only the window it was sending. A clk reset at beat 70
+       of frame 6 of a 16-frame tile leaves no tile open, so the rest of frame
+       6 is dropped for its length and frames 7 to 15 for having no open
+       tile. Ten windows and the tile's output are lost.
+     - low
+     - Both documents now say that the rest of the tile is lost and that
+       acceptance resumes at the next frame 0 (the interface, section
+       Resets). The RTL is unchanged.
+     - bench run clk_reset: the reset at beat 70 of frame 6 with the stream
+       source not reset, the drops with their causes and DROP_COUNT checked
+       after it, then a tile bit-exact against the model
+   * - DR-17
+     - The plan put u_luma_store 5 um from the west edge, against its own rule
+       that a macro lies flush with the core edge or at least 14 um from it.
+     - low
+     - The specification and flow/macros.tcl place it flush with the west
+       edge.
+     - flow/check_floorplan.py in CI: the edge clearance of every macro
+       (0.00 um at the west edge for u_luma_store on full-4's placement). The
+       check fails on the bad
+       layout of ``make check-floorplan-fails``, which moves the luma store
+       5 um from the edge
 
 Checked and found sound by the review: the widths of S, N, SAD and the pair
 weight; the pair-to-entry and bank mapping and the eight-cycle reuse against a
