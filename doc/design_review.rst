@@ -144,10 +144,14 @@ concern parts of release 1.0 that the change builds on.
        through the end queue and takes effect when its slot leaves the
        accumulator (the specification, section Unit boundaries). The RTL
        already works so, and no change was needed.
-     - bench run framing: a 10-beat last frame right behind accepted frame
-       14, a frame 0 right behind frame 1, and a clear of ENABLE right behind
-       an accepted frame, at full rate, each tile bit-exact with its frame
-       count and TUSER bit 21
+     - bench run framing: at full rate, a 10-beat last frame right behind
+       accepted frame 14, a frame 0 right behind frame 1, and ENABLE cleared
+       during frame 1 (DISW 40), each tile bit-exact with its frame count and
+       TUSER bit 21. The run fails on an accumulator in which a close
+       without a window does not wait for the pass ahead of it. The same
+       fault in the other two closes shows at no port, because the drain
+       reads an entry only in cycles the pass leaves free, after the pass
+       has written it (tb/README.rst, Closes behind a frame)
    * - DR-15
      - Nothing notices a macro clock gate that never closes. With every macro
        enable tied to 1, the bench, equivalence, timing, both standard-cell
@@ -172,8 +176,9 @@ concern parts of release 1.0 that the change builds on.
        acceptance resumes at the next frame 0 (the interface, section
        Resets). The RTL is unchanged.
      - bench run clk_reset: the reset at beat 70 of frame 6 with the stream
-       source not reset, the drops with their causes and DROP_COUNT checked
-       after it, then a tile bit-exact against the model
+       source not reset (command RSTS), then DROP_COUNT 10 with LENGTH_ERR
+       and NO_TILE_ERR checked once BUSY reads 0, then a tile bit-exact
+       against the model
    * - DR-17
      - The plan put u_luma_store 5 um from the west edge, against its own rule
        that a macro lies flush with the core edge or at least 14 um from it.
