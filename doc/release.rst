@@ -1,5 +1,76 @@
+Releases
+========
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 adds two bench cases from the review of the macro clock change
+planned for release 1.1, corrects the interface and the integration notes on
+a clk reset with the fetcher not reset, and changes the build and its
+reports. The RTL and the layout are those of release 1.0: both new cases
+pass on the RTL and in gate-level simulation, so no RTL change was called
+for, and the release build from an empty build folder at 8 threads wrote
+every stage database byte for byte equal to full-4's.
+
+It was built by ``make signoff`` from an empty build folder on commit 58234e8
+(run release-1.0.1, runs/release-1.0.1.rst), with ``signoff run
+signoff/dianthus.toml --release`` beside it. ``make signoff`` gives SIGNOFF PASS with 29
+checks passing and every one of the project's own checks passing on the same
+database, the power ratios among them. The lock check had nothing to compare
+with beside that checkout, and a lock-only run there afterwards passes. The
+release run, started on the same checkout and database once make had written
+the GDS and the views, gives SIGNOFF PASS with 30 checks, the lock among them,
+and its record check finds every figure within 2% of runs/signoff.csv. frozen,
+antenna, levels and faults have nothing to judge in either run.
+
+What changed
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change
+   * - bench, framing run
+     - three tiles closed right behind an accepted frame at full rate: a
+       10-beat last frame after frame 14, a frame 0 after frame 1, and
+       ENABLE cleared during frame 1 (DR-14)
+   * - bench, clk_reset run
+     - a clk reset at beat 70 of frame 6 of a 16-frame tile with the window
+       source not reset (command RSTS), the ten drops and DROP_COUNT checked,
+       then a good tile (DR-16)
+   * - interface and integration notes
+     - a fetcher that was not reset loses the rest of its tile, and
+       acceptance resumes at its next frame 0 (sections Resets)
+   * - design review
+     - rows DR-14 to DR-17
+   * - floorplan check
+     - its bad layout also moves the luma store 5 um from the west edge, and
+       the check must fail that macro's edge clearance (DR-17)
+   * - build
+     - the GDS, the views, the pictures and the placement report are rebuilt
+       when the content of their inputs changes, not their dates, so a new
+       checkout whose build folder holds the final stages rebuilds nothing
+   * - reports
+     - ``make final`` writes the clock-pin slew of every clock gate at TT
+       and the worst setup paths at SS and hold paths at FF in each mode,
+       on the final SPEF (flow/README.rst, Final reports)
+
+Open in 1.0.1
+~~~~~~~~~~~~~
+
+- DR-15 (a macro clock gate that never closes would pass unseen) belongs to
+  release 1.1, which adds the macro clock gates. Release 1.0.1 has none.
+- Of the three closes behind an accepted frame, only the close by a cleared
+  ENABLE fails the bench when the accumulator does not wait for the pass
+  ahead of it. For the other two the drain reads each entry after the pass
+  has written it, so no port shows the fault (tb/README.rst).
+- Everything listed under release 1.0's known limitations below still
+  holds.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``dianthus`` is the layout of run full-4 (runs/full-4.rst),
 with the stage inputs of commit 4bed0ab and the committed views of commit
@@ -14,7 +85,7 @@ the first run wrote to runs/signoff.csv, and the removal of the power-ratio
 row from signoff/pending; none changes a stage input or a view.
 
 What it signs off
------------------
+~~~~~~~~~~~~~~~~~
 
 The sign-off command gives SIGNOFF PASS on full-4 in both modes at SS, TT and
 FF, and the project's own checks pass on the same database: the clock tree
@@ -24,7 +95,7 @@ four-state reset simulation and the scan shift. The figures are in the
 README's targets table and in :doc:`integration`.
 
 Views and their make targets
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +133,7 @@ and took about 100 minutes from an empty build folder in run full-3, on a
 15-core machine.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The placed size is 68,006 cells, against the architecture's estimate of
   about 50,000; the specification's plan is corrected to the measured units

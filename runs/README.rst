@@ -212,3 +212,25 @@ is the standard-cell area of the placed design, without taps and macros.
      - 68,006
      - 9,425
      - full-4.rst
+   * - rehearsal-1.0.1
+     - b41d113, from an empty build folder at 8 threads
+     - GDS and pictures (``make final``), no sign-off
+     - +20.7
+     - 0.0
+     - +9.9
+     - 0
+     - 0 router
+     - 68,006
+     - 9,425
+     - release-1.0.1.rst
+   * - release-1.0.1
+     - 58234e8, from an empty build folder at 8 threads
+     - GDS and full sign-off (SIGNOFF PASS, release run SIGNOFF PASS, every own check passes); release 1.0.1
+     - +20.7
+     - 0.0
+     - +9.9
+     - 0
+     - 0 router, 0 deck
+     - 68,006
+     - 9,425
+     - release-1.0.1.rst

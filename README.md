@@ -9,52 +9,65 @@ sends 16x16 binned entries (a 25-bit sum and a 14-bit weight total each) to the
 ISP's normalizer. It is one flat block, `dianthus`, on ASAP7 at 1.0 GHz at the
 SS corner, with nine SRAM macros.
 
-![Routed block, run full-4](runs/full-4-layout-small.png)
+![Routed block, run full-4 and release 1.0.1](runs/full-4-layout-small.png)
 
-**Release 1.0** is the layout of run full-4: stage inputs of commit 4bed0ab,
-views and sign-off at commit efb7396, run on 2026-12-21 (doc/release.rst).
-`make signoff` from a clean checkout of efb7396 gives SIGNOFF PASS (29 checks
-pass; frozen, antenna, levels, faults and record have nothing to judge), and
-every one of the project's own checks passes on the same database, the idle
-and half-rate power ratios among them. The release run (`signoff run signoff/dianthus.toml --release`) on the same
-checkout and database also gives SIGNOFF PASS (30 checks pass; frozen,
-antenna, levels and faults have nothing to judge; runs/full-4.rst).
-The placed size stays open in signoff/pending (68,006 cells against the
-architecture's estimate of about 50,000).
+**Release 1.0.1** is commit 58234e8. `make signoff` from an empty build folder
+at the Makefile's 8 threads (run release-1.0.1, runs/release-1.0.1.rst) gives
+SIGNOFF PASS (29 checks pass; lock, frozen, antenna, levels and faults have
+nothing to judge), and every one of the project's own checks passes on the
+same database. The lock check had no locked copy to compare with beside that
+checkout, and a lock-only run there afterwards passes. `signoff run
+signoff/dianthus.toml --release` on the same checkout and database gives
+SIGNOFF PASS with 30 checks, the lock among them, and its record check finds
+every figure within 2% of runs/signoff.csv. The release run started once make
+had written the GDS and the views, beside make's own sign-off run. The build
+wrote every stage database byte for byte equal to run full-4's, so the layout
+and the figures below are release 1.0's. The placed size stays open in
+signoff/pending (68,006 cells against the architecture's estimate of about
+50,000).
+
+## Releases
+
+| version | commit | sign-off run | what changed | open |
+|---|---|---|---|---|
+| 1.0 | efb7396 (stage inputs of 4bed0ab) | 2026-12-21, run full-4, on a build folder that held full-4's stages | first release: the tree with its balance delay below the gates, both power ratios met | placed size; two mutant survivors; thin slew and hold margins |
+| 1.0.1 | 58234e8 | 2026-12-21, run release-1.0.1, from an empty build folder | bench cases for DR-14 (closes right behind an accepted frame) and DR-16 (clk reset with the fetcher not reset); interface and integration notes on that reset; review rows DR-14 to DR-17; GDS, views and pictures rebuilt by content; final reports of gate clock-pin slew and worst paths; RTL and layout unchanged | as 1.0; DR-15 waits for release 1.1 |
+
+doc/release.rst gives each release's content, views and known limitations.
 
 ## Targets and results
 
-The layout and sign-off figures are from run full-4 (runs/full-4.rst; stage
-inputs of commit 4bed0ab, views and sign-off at commit efb7396). The mutant
-figures come from the present bench.
+The figures are from run release-1.0.1 (runs/release-1.0.1.rst, commit
+58234e8), whose stage databases equal run full-4's byte for byte. The
+clock tree at TT was measured on full-4 alone (runs/full-4.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| function | bit-exact against the model | 12 of 12 bench runs pass on the RTL; gate-level bench passes on the synthesized and final netlists | full-4 sign-off, `bench`, `gatesim` |
-| throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles); 160 at SAD_LANES = 5 and 10 on the RTL | full-4 sign-off, `bench`; `make bench-lanes` in the CI run of commit b824e74 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors change no port (tb/README.rst) | full-4 sign-off, `mutants` |
-| coverage | 90% of lines and branches | 100% lines, 98.9% branches | full-4 sign-off, `coverage` |
-| equivalence | final netlist equal to the synthesized one | passes (scan_en = 0) | full-4 sign-off, `equiv` |
-| setup | no violation, every mode and corner | passes, worst +20.7 ps at SS | full-4 sign-off, `slack` |
-| hold | no violation, every mode and corner | passes, worst +9.9 ps at FF | full-4 sign-off, `slack` |
-| clock insertion and skew | at most 350 ps and 80 ps, every sink, every corner | clk 309.5 ps and 49.6 ps at SS, 244.3 and 38.4 at TT, 213.1 and 37.4 at FF (13 macro clock pins included); pclk 113.7 and 29.6 ps at SS | full-4, scripts/clock_tree.py on the final database |
-| clock-pin slew | at most 60 ps at TT | 55.7 ps at the worst register clock pin; 49.6 ps at the worst clock-gate clock pin | full-4 sign-off, `clocks` (register pins); the gate pins from `make final` on full-4's final database with its SPEF (`build/flow/reports/6_final_func_gate_slew_tt.txt`) |
-| ports | a buffer at every port | passes | full-4 sign-off, `electrical` |
-| routing and DRC | no marker | none | full-4 sign-off, `routing`, `drc` |
-| LVS, grid, IR drop | clean, static drop at most 2% | pass, drop 1.90% | full-4 sign-off, `lvs`, `grid`, `ir` |
-| crossings | every crossing with its scheme | 9 of 9 | full-4 sign-off, `crossings` |
-| utilization | 54% at the floorplan | 53.8% of a 178.74 um square core; 56.4% in the final layout | full-4, scripts/utilization.py and sign-off `placement` |
-| outline | 32,800 to 34,000 um2, width to height 0.97 to 1.03 | 183.06 um square, 33,511 um2 | full-4 sign-off, `goals` |
-| placed size | about 50,000 cells | 68,006 cells in the final layout, 1,746 of them hold cells | full-4 sign-off, `placement` |
-| planned size | estimated at about 50,000 placed cells, corrected to about 63,000 at synthesis (SAD_LANES = 3) | 63,021 cells at synthesis, 68,006 placed | full-4, synthesis cells by unit and sign-off `placement` |
-| hold cells | 5,000 to 7,000 | 1,746 (1,182 at the tree, 497 at global route, 67 in the ECO) | full-4, stage logs |
-| scan | 8 clk chains and 1 pclk chain, balanced, by placement | 8 of 1,151 to 1,152 and 1 of 89, restitched by leaf after the tree | full-4, the chain file of the tree stage and scripts/scan_shift.py on the final netlist |
-| SLVT share | at most 28% of cells | 13.2% in the final layout | full-4, scripts/slvt_share.py |
-| flip-flops behind clock gates | at least 90% | 96.1% (8,934 of 9,300) | full-4, scripts/gating_share.py on the final netlist |
-| unknown control outputs after reset | none | none (Icarus) | full-4, scripts/four_state_sim.py |
-| scan shift | a pattern through every chain of the final netlist | all 9 chains, 3,488 cycles | full-4, scripts/scan_shift.py |
-| idle and half-rate power | at most 15% and 60% of full load | idle 12.2%, half rate 57.3% of standard-cell power (2.78, 13.03 and 22.72 mW at TT); 70.58 mW in all at full load with the macros | full-4, scripts/power_ratios.py |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, five have nothing to judge; every own check passes | full-4, `make signoff` |
+| function | bit-exact against the model | 12 of 12 bench runs pass on the RTL, with the closes of DR-14 and the reset of DR-16; gate-level bench passes on the synthesized and final netlists | release-1.0.1 sign-off, `bench`, `gatesim` |
+| throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles); 160 at SAD_LANES = 5 and 10 on the RTL | release-1.0.1 sign-off, `bench`; `make bench-lanes` in the CI run of commit b824e74 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors change no port (tb/README.rst) | release-1.0.1 sign-off, `mutants` |
+| coverage | 90% of lines and branches | 100% lines, 98.9% branches | release-1.0.1 sign-off, `coverage` |
+| equivalence | final netlist equal to the synthesized one | passes (scan_en = 0) | release-1.0.1 sign-off, `equiv` |
+| setup | no violation, every mode and corner | passes, worst +20.7 ps at SS | release-1.0.1 sign-off, `slack` |
+| hold | no violation, every mode and corner | passes, worst +9.9 ps at FF | release-1.0.1 sign-off, `slack` |
+| clock insertion and skew | at most 350 ps and 80 ps, every sink, every corner | clk 309.5 ps and 49.6 ps at SS, 213.1 and 37.4 at FF (13 macro clock pins included); pclk 113.7 and 29.6 ps at SS; clk 244.3 and 38.4 at TT on full-4 | release-1.0.1, scripts/clock_tree.py on the final database |
+| clock-pin slew | at most 60 ps at TT | 55.7 ps at the worst register clock pin; 49.6 ps at the worst clock-gate clock pin | release-1.0.1 sign-off, `clocks` (register pins); the gate pins from `make final` (`build/flow/reports/6_final_func_gate_slew_tt.txt`) |
+| ports | a buffer at every port | passes | release-1.0.1 sign-off, `electrical` |
+| routing and DRC | no marker | none | release-1.0.1 sign-off, `routing`, `drc` |
+| LVS, grid, IR drop | clean, static drop at most 2% | pass, drop 1.90% | release-1.0.1 sign-off, `lvs`, `grid`, `ir` |
+| crossings | every crossing with its scheme | 9 of 9 | release-1.0.1 sign-off, `crossings` |
+| utilization | 54% at the floorplan | 53.8% of a 178.74 um square core; 56.4% in the final layout | release-1.0.1, scripts/utilization.py and sign-off `placement` |
+| outline | 32,800 to 34,000 um2, width to height 0.97 to 1.03 | 183.06 um square, 33,511 um2 | release-1.0.1 sign-off, `goals` |
+| placed size | about 50,000 cells | 68,006 cells in the final layout, 1,746 of them hold cells | release-1.0.1 sign-off, `placement` |
+| planned size | estimated at about 50,000 placed cells, corrected to about 63,000 at synthesis (SAD_LANES = 3) | 63,021 cells at synthesis, 68,006 placed | release-1.0.1, synthesis cells by unit and sign-off `placement` |
+| hold cells | 5,000 to 7,000 | 1,746 (1,182 at the tree, 497 at global route, 67 in the ECO) | release-1.0.1, stage logs |
+| scan | 8 clk chains and 1 pclk chain, balanced, by placement | 8 of 1,151 to 1,152 and 1 of 89, restitched by leaf after the tree | release-1.0.1, the chain file of the tree stage and scripts/scan_shift.py on the final netlist |
+| SLVT share | at most 28% of cells | 13.2% in the final layout | release-1.0.1, scripts/slvt_share.py |
+| flip-flops behind clock gates | at least 90% | 96.1% (8,934 of 9,300) | release-1.0.1, scripts/gating_share.py on the final netlist |
+| unknown control outputs after reset | none | none (Icarus) | release-1.0.1, scripts/four_state_sim.py |
+| scan shift | a pattern through every chain of the final netlist | all 9 chains, 3,488 cycles | release-1.0.1, scripts/scan_shift.py |
+| idle and half-rate power | at most 15% and 60% of full load | idle 12.2%, half rate 57.3% of standard-cell power (2.78, 13.03 and 22.72 mW at TT); 70.58 mW in all at full load with the macros | release-1.0.1, scripts/power_ratios.py |
+| sign-off | SIGNOFF PASS | `make signoff`: SIGNOFF PASS, 29 checks pass and five have nothing to judge, every own check passes; release run: SIGNOFF PASS, 30 checks pass | release-1.0.1, `make signoff` and `signoff run --release` |
 
 ## RTL freeze
 
@@ -72,6 +85,13 @@ utilization on the synthesized netlist, and the locked limits hold it there.
   (the matcher handles windows in order) and the chunk loaded after the last
   row of a window, which the next window reloads before use. tb/README.rst
   gives the argument for each.
+- Of the three closes right behind an accepted frame in the framing run
+  (DR-14), only the close by a cleared ENABLE fails when the accumulator
+  does not wait for the pass ahead of it. For the close by a dropped last
+  frame and by a new frame 0, the drain reads each entry only after the pass
+  has written it, so no port shows that fault (tb/README.rst).
+- DR-15, a macro clock gate that never closes, is for release 1.1, which
+  adds those gates. Release 1.0.1 has none.
 - The kit's SRAM views are typical only and their power is what Liberty and
   the specification state, so every timing, power and IR-drop figure that
   involves a macro is an estimate.
