@@ -121,6 +121,32 @@ accumulator's token delay line, whose gates sit on neighbouring branches:
                          -11.1  188.9   clock reconvergence pessimism
                            3.8  192.7   library hold time
 
+In the shift mode the worst hold path at FF is a scan link, and the worst
+setup path at SS ends at a scan output against its 3 ns budget:
+
+.. code-block:: text
+
+   Startpoint: u_ingest.luma_rows[9]$_SDFFE_PP0P_
+   Endpoint: u_matcher.luma_raddr[5]$_SDFF_PP0_
+        3    2.4   19.7   33.4  197.5 v u_ingest.luma_rows[9]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+                   19.8    0.3  197.8 v u_matcher.luma_raddr[5]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_L)
+                                10.9   slack (MET)
+
+   Startpoint: u_ingest.in_valid$_SDFF_PP0_
+   Endpoint: scan_out[1] (output port clocked by clk)
+        1   19.8  167.0   95.3  484.6 ^ scan_out_buffer_1/Y (BUFx2_ASAP7_75t_R)
+                   53.7    1.3  636.1 ^ scan_out[1] (out)
+                       -3000.0 7250.7   output external delay
+
+The gate slew report lists all 328 clock gates, worst first:
+
+.. code-block:: text
+
+    slew ps  cell                 gate
+       49.6  ICGx4_ASAP7_75t_SL   u_ingest.g_half[0].u_half_gate.u_icg
+       49.6  ICGx4_ASAP7_75t_SL   u_ingest.g_half[1].u_half_gate.u_icg
+       47.9  ICGx4_ASAP7_75t_SL   u_ingest.u_input_gate.u_icg_region_4
+
 Sign-off
 --------
 
