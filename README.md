@@ -72,7 +72,7 @@ clock tree at TT was measured on full-4 alone (runs/full-4.rst).
 ## RTL freeze
 
 The RTL is frozen as of commit d2fedf8, and no run since has called for a
-change. The outline is fixed at 183.06 um square (33,511 um2), sized at 54%
+change. The cases added in release 1.0.1 pass on it. The outline is fixed at 183.06 um square (33,511 um2), sized at 54%
 utilization on the synthesized netlist, and the locked limits hold it there.
 
 ## Open items
@@ -95,7 +95,7 @@ utilization on the synthesized netlist, and the locked limits hold it there.
 - The kit's SRAM views are typical only and their power is what Liberty and
   the specification state, so every timing, power and IR-drop figure that
   involves a macro is an estimate.
-- Thin margins on full-4: the test-enable pins of the clock gates reach
+- Thin margins on full-4, and so on release 1.0.1: the test-enable pins of the clock gates reach
   317.5 ps of slew at SS against the 320 ps limit (u_matcher.u_next_gate's
   fourth region copy), the worst register clock pin 55.7 ps at TT against
   60 ps, and hold +9.9 ps at FF.
