@@ -44,7 +44,7 @@ clock tree at TT was measured on full-4 alone (runs/full-4.rst).
 | target | specification | measured | run |
 |---|---|---|---|
 | function | bit-exact against the model | 12 of 12 bench runs pass on the RTL, with the closes of DR-14 and the reset of DR-16; gate-level bench passes on the synthesized and final netlists | release-1.0.1 sign-off, `bench`, `gatesim` |
-| throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles); 160 at SAD_LANES = 5 and 10 on the RTL | release-1.0.1 sign-off, `bench`; `make bench-lanes` in the CI run of commit b824e74 |
+| throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles); 160 at SAD_LANES = 5 and 10 on the RTL | release-1.0.1 sign-off, `bench`; `make bench-lanes` in the CI run of commit 4ea378b |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors change no port (tb/README.rst) | release-1.0.1 sign-off, `mutants` |
 | coverage | 90% of lines and branches | 100% lines, 98.9% branches | release-1.0.1 sign-off, `coverage` |
 | equivalence | final netlist equal to the synthesized one | passes (scan_en = 0) | release-1.0.1 sign-off, `equiv` |
