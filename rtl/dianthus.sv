@@ -426,52 +426,57 @@ module dianthus
   assign acc_ws_rdata = ws_read_buf ? ws1_rdata : ws0_rdata;
 
   sram_256x128 u_window_store0 (
-    .clk   (clk),
-    .ce    (ws_ce[0]),
-    .we    (ingest_ws_wr[0]),
-    .addr  (ws0_addr),
-    .wdata (ingest_ws_wdata),
-    .rdata (ws0_rdata)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (ws_ce[0]),
+    .we      (ingest_ws_wr[0]),
+    .addr    (ws0_addr),
+    .wdata   (ingest_ws_wdata),
+    .rdata   (ws0_rdata)
   );
 
   sram_256x128 u_window_store1 (
-    .clk   (clk),
-    .ce    (ws_ce[1]),
-    .we    (ingest_ws_wr[1]),
-    .addr  (ws1_addr),
-    .wdata (ingest_ws_wdata),
-    .rdata (ws1_rdata)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (ws_ce[1]),
+    .we      (ingest_ws_wr[1]),
+    .addr    (ws1_addr),
+    .wdata   (ingest_ws_wdata),
+    .rdata   (ws1_rdata)
   );
 
   // Luma store, the ingest write wins over the matcher read
   assign matcher_luma_grant = ~ingest_luma_wr;
 
   sram_64x256 u_luma_store (
-    .clk   (clk),
-    .ce    (ingest_luma_wr | matcher_luma_rd),
-    .we    (ingest_luma_wr),
-    .addr  (ingest_luma_wr ? ingest_luma_addr : matcher_luma_raddr),
-    .wdata ({16'b0, ingest_luma_wdata}),
-    .rdata (luma_rdata)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (ingest_luma_wr | matcher_luma_rd),
+    .we      (ingest_luma_wr),
+    .addr    (ingest_luma_wr ? ingest_luma_addr : matcher_luma_raddr),
+    .wdata   ({16'b0, ingest_luma_wdata}),
+    .rdata   (luma_rdata)
   );
 
   // Reference stores
   sram_64x256 u_ref_luma (
-    .clk   (clk),
-    .ce    (rl_ce),
-    .we    (rl_we),
-    .addr  (rl_addr),
-    .wdata ({64'b0, rl_wdata}),
-    .rdata (rl_rdata)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (rl_ce),
+    .we      (rl_we),
+    .addr    (rl_addr),
+    .wdata   ({64'b0, rl_wdata}),
+    .rdata   (rl_rdata)
   );
 
   sram_256x128 u_ref_raw (
-    .clk   (clk),
-    .ce    (rr_ce),
-    .we    (rr_we),
-    .addr  (rr_addr),
-    .wdata ({48'b0, rr_wdata}),
-    .rdata (rr_rdata)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (rr_ce),
+    .we      (rr_we),
+    .addr    (rr_addr),
+    .wdata   ({48'b0, rr_wdata}),
+    .rdata   (rr_rdata)
   );
 
   // Bank read port, the accumulator wins over the drain
@@ -484,43 +489,47 @@ module dianthus
   end
 
   regfile_128x64 u_acc_bank0 (
-    .clk   (clk),
-    .ren   (bank_ren),
-    .raddr (bank_raddr),
-    .rdata (bank_word[0]),
-    .wen   (acc_bank_wen[0]),
-    .waddr (acc_bank_waddr),
-    .wdata ({25'b0, acc_bank_wdata[0]})
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (bank_ren),
+    .raddr   (bank_raddr),
+    .rdata   (bank_word[0]),
+    .wen     (acc_bank_wen[0]),
+    .waddr   (acc_bank_waddr),
+    .wdata   ({25'b0, acc_bank_wdata[0]})
   );
 
   regfile_128x64 u_acc_bank1 (
-    .clk   (clk),
-    .ren   (bank_ren),
-    .raddr (bank_raddr),
-    .rdata (bank_word[1]),
-    .wen   (acc_bank_wen[1]),
-    .waddr (acc_bank_waddr),
-    .wdata ({25'b0, acc_bank_wdata[1]})
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (bank_ren),
+    .raddr   (bank_raddr),
+    .rdata   (bank_word[1]),
+    .wen     (acc_bank_wen[1]),
+    .waddr   (acc_bank_waddr),
+    .wdata   ({25'b0, acc_bank_wdata[1]})
   );
 
   regfile_128x64 u_acc_bank2 (
-    .clk   (clk),
-    .ren   (bank_ren),
-    .raddr (bank_raddr),
-    .rdata (bank_word[2]),
-    .wen   (acc_bank_wen[2]),
-    .waddr (acc_bank_waddr),
-    .wdata ({25'b0, acc_bank_wdata[2]})
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (bank_ren),
+    .raddr   (bank_raddr),
+    .rdata   (bank_word[2]),
+    .wen     (acc_bank_wen[2]),
+    .waddr   (acc_bank_waddr),
+    .wdata   ({25'b0, acc_bank_wdata[2]})
   );
 
   regfile_128x64 u_acc_bank3 (
-    .clk   (clk),
-    .ren   (bank_ren),
-    .raddr (bank_raddr),
-    .rdata (bank_word[3]),
-    .wen   (acc_bank_wen[3]),
-    .waddr (acc_bank_waddr),
-    .wdata ({25'b0, acc_bank_wdata[3]})
+    .clk     (clk),
+    .test_en (scan_en),
+    .ren     (bank_ren),
+    .raddr   (bank_raddr),
+    .rdata   (bank_word[3]),
+    .wen     (acc_bank_wen[3]),
+    .waddr   (acc_bank_waddr),
+    .wdata   ({25'b0, acc_bank_wdata[3]})
   );
 
 endmodule
