@@ -363,7 +363,8 @@ signoff-run: $(FINAL_GDS) $(VIEW_FILES)
 
 # Power at idle and half rate
 # The full run measures power on the workload run. Each other figure is the power check alone on its own bench
-# run, and the ratios come from the three reports.
+# run, and the ratios come from the three reports. The idle report also gives the macros' power, which is held to
+# their figures and leakage, so that a macro clock gate that never closes fails.
 POWER_RUNS = idle half_rate
 power-runs: $(FINAL_GDS)
 	@mkdir -p $(SIGNOFF_DIR)
@@ -379,6 +380,7 @@ power-ratios:
 	@status=0; \
 	$(call own_check,power_ratios,$(PYTHON) scripts/power_ratios.py --full $(SIGNOFF_DIR)/dianthus/report.json \
 		--idle $(SIGNOFF_DIR)/power_idle/report.json --half $(SIGNOFF_DIR)/power_half_rate/report.json); \
+	$(call own_check,macro_power,$(PYTHON) scripts/macro_power.py $(SIGNOFF_DIR)/power_idle/report.json); \
 	exit $$status
 
 # The project's own checks
