@@ -493,6 +493,51 @@ gates toggle.
 Standard-cell power is total power less the macros'. All three come from the
 final netlist with extracted parasitics by the sign-off power engine.
 
+Macro clocks
+~~~~~~~~~~~~
+
+The kit's Liberty charges 1.345 pJ for every clock edge at a macro pin, whether
+the macro is accessed or not, so a free-running macro clock pin takes 2.69 mW
+at 1 GHz. Each macro wrapper therefore clocks its macro through a clock gate
+of its own, which drives every clock pin of the macro. A register file's rclk
+and wclk stay on one net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - instances
+     - gate enable
+   * - sram_256x128
+     - u_window_store0, u_window_store1, u_ref_raw
+     - ce
+   * - sram_64x256
+     - u_luma_store, u_ref_luma
+     - ce
+   * - regfile_128x64
+     - u_acc_bank0 to u_acc_bank3
+     - ren or wen
+
+The enable is the macro's access in that cycle. It may cover more cycles than
+the accesses, because an edge with the macro's own enables low does nothing,
+but it must never miss one. The test enable is scan_en, so in the shift mode
+every macro sees every shift clock. The enable has no reset term: the macros
+have no reset, and every access enable is low while clk is in reset.
+
+The gate takes its enable at its own clock pin, which sees the edge earlier
+than the macro pin by the gate and the balance delay below it. Every access
+enable comes from registers of the cycle before, with more slack at the macro
+pin than the gate takes away, so no enable is taken from a register a cycle
+ahead, and the read-modify-write latency and the slot schedule stay as they
+are.
+
+Each wrapper asserts that every access of its macro has an edge of the gated
+clock. Accesses (per port for a register file) and gated edges with the access
+enable high are counted modulo 2 on clk and on the gated clock and compared at
+the falling edge of clk. The assertions run in every bench run on the RTL.
+Synthesis flattens the wrappers and drops the counts, so the gate-level runs
+do not carry them.
+
 Floorplan
 ---------
 
@@ -613,10 +658,10 @@ copy of the gate at its centre, with the same clock, enable and test enable.
 Below a gate whose region holds more than one leaf (at most 24 registers
 within 30 um), an SLVT BUFx12f at each leaf's centre drives the leaf.
 Registers on the clock port itself form leaves of the same size, each behind
-an LVT BUFx6f, and each macro clock pin has an LVT BUFx6f of its own: these
-toggle all the time and sit early in the tree, so a small, slower buffer
-stands in for balance delay. The gates, the ungated leaf buffers and the
-macro buffers are the taps of the upper tree.
+an LVT BUFx6f: these toggle all the time and sit early in the tree, so a
+small, slower buffer stands in for balance delay. Each macro's gate stands at
+the macro's clock pin and drives the macro's pins directly. The gates and the
+ungated leaf buffers are the taps of the upper tree.
 
 A trunk of three SLVT BUFx24 runs straight from the clk pin to the flip-flop
 centre, on M4 to M7 at double spacing. Two levels of SLVT branch buffers fan
@@ -630,8 +675,8 @@ stands at the centre of its taps, which holds the slew at the gates' clock
 pins. The taps are balanced to within
 15 ps of the latest sink of their clock with chains of LVT HB1xp67: a gate
 takes its chain at its output, headed by an LVT BUFx4f that drives the
-gate's loads, so that the chain stops with the gate; an ungated leaf or a
-macro takes its chain at its input. pclk has one buffer at its pin and one
+gate's loads, so that the chain stops with the gate; an ungated leaf takes its
+chain at its input. A macro gate's chain is its macro's balance delay. pclk has one buffer at its pin and one
 branch.
 
 The budget below is the late arrival at SS with clock wires estimated on M5,
@@ -701,3 +746,12 @@ The design is full scan: eight chains of clk flip-flops and one of pclk
 flip-flops, balanced within each domain, stitched by placement, with no chain
 ending on a synchronizer's first stage. The scan ports stand in the RTL with
 their outputs tied low until the flow stitches them.
+
+scan_en drives the scan flip-flops' SE pins through the resizer's buffer
+tree, and the clock gates' test enables through a tree of their own, built in
+the clock-tree stage from the gates' places: an RVT BUFx4f at the centre of
+each leaf of at most 16 gates within 60 um, an RVT BUFx12f at the centre of
+each group of about six leaves, and an RVT BUFx16f at the centre of those,
+fed by the port buffer. scan_en is constant in both modes, so only slew
+counts on this tree. The test-enable pins are held to 250 ps of slew at SS,
+against the kit's limit of 320 ps.

@@ -137,8 +137,8 @@ proc centroid {points} {
 }
 
 # Taps of the upper tree
-# A tap is a clock gate, a group buffer or a macro buffer. Below it the walk follows leaf buffers to the register
-# and macro clock pins.
+# A tap is a clock gate or a group buffer. Below it the walk follows leaf buffers and balance delay to the
+# register and macro clock pins.
 proc tap_sinks {inst} {
   set found {}
   set nets {}
@@ -169,7 +169,7 @@ proc tap_list {} {
   set taps {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^p?clk_group_[0-9]+$} $name] || [string match *_macro_clock $name]} {
+    if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^p?clk_group_[0-9]+$} $name]} {
       lappend taps $inst
     }
   }
@@ -219,18 +219,22 @@ proc tap_latencies {} {
   return $result
 }
 
-# Detach the macro clock pins
-set macro_pins {}
-foreach clock {clk pclk} {
-  set net [[$block findBTerm $clock] getNet]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend macro_pins [list $clock [$iterm getInst] [$iterm getMTerm]]
-      $iterm disconnect
+# Check the macro clocks
+# Every macro clock pin hangs on the clock gate of its wrapper, which the tree treats as a tap like any other gate.
+set macro_clock_pins 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![is_clock_gate [$driver getInst]]} {
+      error "flow: [$inst getName]/[[$iterm getMTerm] getName] is not on a clock gate's output"
     }
+    incr macro_clock_pins
   }
 }
-progress "[llength $macro_pins] macro clock pins detached"
+progress "$macro_clock_pins macro clock pins behind their gates"
 
 # Clock gates by region
 # Each gate's registers are split into regions of at most 96 within 60 um of width and height together, and
@@ -326,27 +330,103 @@ foreach clock {clk pclk} {
   progress "$index ungated leaves on $clock"
 }
 
-# Macro clock buffers
-# Each macro gets a buffer of its own at its clock pin, a tap of the upper tree like a clock gate, small and LVT
-# for the same reason as the ungated leaves.
-set macro_buffer BUFx6f_ASAP7_75t_L
-set macro_groups {}
-foreach item $macro_pins {
-  lassign $item clock inst mterm
-  dict lappend macro_groups [list $clock $inst] $mterm
-}
-dict for {key mterms} $macro_groups {
-  lassign $key clock inst
-  set name "[$inst getName]_clock"
-  set net [add_buffer $macro_buffer $name [position [$inst getITerm [lindex $mterms 0]]] \
-    [[$block findBTerm $clock] getNet] {}]
-  foreach mterm $mterms {
-    [$inst getITerm $mterm] connect $net
-  }
-}
 global_connect
 detailed_placement
 progress "leaves placed"
+
+# Test-enable tree
+# The test enables of the clock gates leave the repair tree of scan_en and get a tree of their own, built from
+# the gates' places: a BUFx4f at the centre of each leaf of at most 16 gates within 60 um, a BUFx12f at the
+# centre of each group of about six leaves and a BUFx16f at the centre of those, fed by the port buffer. scan_en
+# is constant in both modes, so only slew counts here. On the repair tree the gates' pins came to 317.5 ps at SS
+# against the kit's 320 ps. The tree is kept from later repairs.
+set port_net [[$block findBTerm scan_en] getNet]
+set port_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $port_loads] != 1 || [set port_buffer [$port_loads getInst]] eq "" || \
+    [[$port_buffer findITerm Y] getNet] eq "NULL"} {
+  error "flow: scan_en has no port buffer of its own"
+}
+set enable_root [[$port_buffer findITerm Y] getNet]
+set enable_pins {}
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} continue
+  set iterm [$inst findITerm SE]
+  lappend enable_pins $iterm
+  dict set old_nets [[$iterm getNet] getName] 1
+  $iterm disconnect
+}
+
+proc add_enable_buffer {master name location net loads} {
+  global block
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  place_at $buffer $location
+  return $buffer
+}
+
+set leaf_inputs {}
+set leaf_points {}
+set index 0
+foreach leaf [leaves $enable_pins 16 60] {
+  set centre [centroid [lmap iterm $leaf {position $iterm}]]
+  set buffer [add_enable_buffer BUFx4f_ASAP7_75t_R scan_en_leaf_$index $centre $enable_root $leaf]
+  lappend leaf_inputs [$buffer findITerm A]
+  lappend leaf_points $centre
+  incr index
+}
+set branch_inputs {}
+set branch_points {}
+set branch_index 0
+foreach group [cluster $leaf_points [expr {int(ceil([llength $leaf_points] / 6.0))}]] {
+  set centre [centroid [lmap i $group {lindex $leaf_points $i}]]
+  set buffer [add_enable_buffer BUFx12f_ASAP7_75t_R scan_en_branch_$branch_index $centre $enable_root \
+    [lmap i $group {lindex $leaf_inputs $i}]]
+  lappend branch_inputs [$buffer findITerm A]
+  lappend branch_points $centre
+  incr branch_index
+}
+add_enable_buffer BUFx16f_ASAP7_75t_R scan_en_root [centroid $branch_points] $enable_root $branch_inputs
+
+# Keep the tree from later repairs
+# The supplies are connected first, since global_connect leaves a dont_touch cell alone.
+global_connect
+foreach inst [$block getInsts] {
+  if {[string match scan_en_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+
+# Remove the repair buffers that drove only test enables
+set removed 0
+set nets [dict keys $old_nets]
+while {[llength $nets] > 0} {
+  set net [$block findNet [lindex $nets 0]]
+  set nets [lrange $nets 1 end]
+  if {$net eq "NULL" || $net eq $enable_root || [llength [$net getBTerms]] > 0} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] > 0} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || $inst eq $port_buffer} continue
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input ne "NULL"} {
+    lappend nets [$input getName]
+  }
+}
+detailed_placement
+progress "test-enable tree of [llength $enable_pins] gates: $index leaves, $branch_index branches, $removed repair buffers removed"
 
 # Flip-flop centre
 set sum_x 0.0
@@ -480,7 +560,7 @@ progress "upper trees placed"
 # Balance the taps
 # Each tap gets a chain of delay cells, so that its latest sink at SS comes within 15 ps of the latest sink of
 # its clock. A clock gate takes its chain at its output, where the chain stops with the gate while the block
-# idles; the ungated leaves and the macros take theirs at their input. Balancing the latest sinks rather than
+# idles; the ungated leaves take theirs at their input. Balancing the latest sinks rather than
 # the middles keeps chains off the latest path. A first round counts a stage generously. The second tops up
 # with the delay that each tap's own chain gave in the first, but no less than the average, and taps without a
 # chain count the largest stage seen, so that neither round goes past the latest sink.

@@ -15,7 +15,7 @@ foreach input [list $::env(FINAL_DB) $spef $sdc] {
     error "final: cannot read $input"
   }
 }
-if {$check ni {setup hold gate}} {
+if {$check ni {setup hold gate enable}} {
   error "final: no report of kind $check"
 }
 
@@ -125,6 +125,46 @@ if {$check eq "gate"} {
   lassign [lindex $slews 0] worst worst_gate
   set summary [format "final: gate clock-pin slew at %s worst %.1f ps at %s, %d of %d gates over 55 ps, %d over 60 ps" \
     [string toupper $corner] $worst $worst_gate $over_55 [llength $slews] $over_60]
+  write_report $report $summary [join $lines \n]
+} elseif {$check eq "enable"} {
+
+  # Test-enable slew of every clock gate
+  # scan_en is constant in both modes, and a pin under case analysis gets no slew, so the port is freed for this
+  # report. Its driver stays the one that the SDC gives it.
+  unset_case_analysis [get_ports scan_en]
+  set slews {}
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_en_* [$inst getName]]} {
+      incr buffers
+    }
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == SE"]
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= 0} {
+      error "final: no slew at [get_full_name $pin]"
+    }
+    set driver [get_full_name [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]]
+    lappend slews [list $slew [string map {\\ {}} [$inst getName]] [string map {\\ {}} $driver]]
+  }
+  if {[llength $slews] == 0} {
+    error "final: the final database has no clock gate"
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set lines [list [format "%8s  %-48s %s" "slew ps" "driver" "gate"]]
+  set over_250 0
+  foreach entry $slews {
+    lassign $entry slew name driver
+    lappend lines [format "%8.1f  %-48s %s" $slew $driver $name]
+    if {$slew > 250} {
+      incr over_250
+    }
+  }
+  lassign [lindex $slews 0] worst worst_gate
+  set summary [format "final: test-enable slew at %s worst %.1f ps at %s, %d of %d gates over 250 ps, %d tree buffers" \
+    [string toupper $corner] $worst $worst_gate $over_250 [llength $slews] $buffers]
   write_report $report $summary [join $lines \n]
 } else {
 
