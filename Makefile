@@ -149,7 +149,7 @@ export FINAL_DB = $(FLOW_DIR)/6_final.odb
 FINAL_GDS = $(FLOW_DIR)/6_final.gds
 FINAL_IMAGES = $(REPORT_DIR)/6_final_layout.png $(REPORT_DIR)/6_final_layout_small.png $(REPORT_DIR)/6_final_clock_tree.png
 FINAL_REPORTS = $(REPORT_DIR)/6_final_func_gate_slew_tt.txt $(REPORT_DIR)/6_final_func_enable_ss.txt \
-	$(REPORT_DIR)/6_final_func_setup_ss.txt \
+	$(REPORT_DIR)/6_final_func_macro_ss.txt $(REPORT_DIR)/6_final_func_setup_ss.txt \
 	$(REPORT_DIR)/6_final_shift_setup_ss.txt $(REPORT_DIR)/6_final_func_hold_ff.txt $(REPORT_DIR)/6_final_shift_hold_ff.txt
 FINAL_INPUTS = $(ECO_DB) flow/setup.tcl flow/final.tcl flow/checks.tcl $(SDC)
 final: $(FINAL_GDS) $(GRT_IMAGES) $(FINAL_IMAGES) $(FINAL_REPORTS)
@@ -172,8 +172,8 @@ $(FINAL_IMAGES) &: $(STAMP_DIR)/final_images $(FINAL_DB)
 	@$(call run_stage,6_final_images,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/final_images.tcl)
 
 # Final reports
-# The clock-pin slew of every clock gate at TT, their test-enable slew at SS, and the worst setup paths at SS and
-# hold paths at FF in each mode, all on the final SPEF. Each report has a session of its own, at one corner and in
+# The clock-pin slew of every clock gate at TT, their test-enable slew and the enable slack of the macro gates at
+# SS, and the worst setup paths at SS and hold paths at FF in each mode, all on the final SPEF. Each report has a session of its own, at one corner and in
 # one mode, because with several corners loaded one corner's view can take another's delays. A report is named MODE_CHECK_CORNER.
 REPORT_STAMPS = $(FINAL_REPORTS:$(REPORT_DIR)/6_final_%.txt=$(STAMP_DIR)/report_%)
 report_words = $(subst _, ,$*)

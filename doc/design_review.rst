@@ -158,13 +158,16 @@ concern parts of release 1.0 that the change builds on.
        power ratios and the gating share all pass, and the block stays at
        50.4 mW at idle.
      - medium
-     - Release 1.1: each memory wrapper asserts that every access has an
-       enabled clock edge, and a project check fails when the macros' part of
-       the idle power is above their leakage and the specification's figure
-       for each macro. Release 1.0.1 has no macro clock gates, so the case
-       cannot arise in it.
-     - open until release 1.1: the idle power run on the final netlist, with
-       the check seen to fail once on release 1.0's report
+     - Each memory wrapper asserts that every access of its macro has an
+       edge of its gated clock (the specification, section Macro clocks),
+       and ``scripts/macro_power.py`` fails when the macros' part of the idle
+       power is above the specification's 11.5 mW, their Liberty leakage
+       (1.16 mW) and a tolerance of 0.5 mW. Release 1.0.1 has no macro clock
+       gates, so the case cannot arise in it.
+     - the wrapper assertions in every bench run, seen to fail on a register
+       file whose gate took only wen (or only ren); the idle power check in
+       ``make signoff``, which fails on release 1.0.1's idle report (47.64 mW
+       against 13.16 mW) and passes on run full-5's (12.66 mW)
    * - DR-16
      - The interface and the integration notes said that a fetcher that was
        not reset loses only the window it was sending. A clk reset at beat 70

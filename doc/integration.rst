@@ -6,18 +6,21 @@ clock (clk, 1.0 GHz), an APB clock (pclk, 200 MHz) and one supply. This page
 is for you when you place it in the ISP. Ports, registers and formats are in
 :doc:`interface`.
 
-The views and figures on this page come from run full-4, the layout of
-release 1.0 (:doc:`release`). The sign-off command passes on it (``SIGNOFF
-PASS``, 29 checks passed), and so do the project's own checks, the idle and
-half-rate power ratios among them. Each figure below names the run it comes
-from.
+The views and figures on this page come from run full-5, the development
+build of release 1.1, in which every SRAM macro has a clock gate of its own
+(:doc:`release`). The sign-off command passes on it (``SIGNOFF PASS``, 29
+checks passed), and so do the project's own checks, the idle and half-rate
+power ratios and the idle macro-power check among them. Release 1.1 has not
+been built yet; the views of release 1.0.1 (run full-4) are in its commit,
+58234e8. Each figure below names the run it comes from.
 
 Views
 -----
 
 ``make views`` writes every view from the final database
 (``build/flow/6_final.odb``) and its GDS. It took about 11 minutes on run
-full-4's database.
+full-4's database, and about 6 minutes on full-5's with four jobs side by
+side.
 
 .. list-table::
    :header-rows: 1
@@ -71,13 +74,13 @@ same parasitics. Read each with its corner (``read_spef -corner``).
 The SDC files are the project's own constraints with one change. The project
 finds the register from which each port budget counts with a procedure of
 its sign-off installation. In the copies, that register is named (for example
-``u_matcher.u_ref_row_bank.g_row[1].value[84]$_DFF_P_/CLK`` for clk and
-``u_bridge.prdata[10]$_SDFFE_PP0P_/CLK`` for pclk in the functional mode on
-full-4's layout), and the clocks are propagated. The sign-off run of full-4,
+``u_matcher.g_lane[0].u_lane.luma_sample[162]$_DFF_P_/CLK`` for clk and
+``u_bridge.prdata[22]$_SDFFE_PP0P_/CLK`` for pclk in the functional mode on
+full-5's layout), and the clocks are propagated. The sign-off run of full-5,
 with the project's constraints and the SPEF of each corner, gives a worst
-setup slack of +20.7 ps at SS in the functional mode and a worst hold slack
-of +24.8 ps at SS, +15.7 ps at TT and +9.9 ps at FF, equal in both modes.
-The copies themselves have not been read back on full-4's layout, so no
+setup slack of +31.1 ps at SS in the functional mode and a worst hold slack
+of +24.7 ps at SS, +16.3 ps at TT and +9.6 ps at FF, equal in both modes.
+The copies themselves have not been read back on full-5's layout, so no
 slack is given for them. Note that OpenSTA passes no
 clock edge through an ICG cell whose test enable is held at 1. In the shift
 mode it therefore leaves the registers behind clock gates untimed, while the
@@ -91,7 +94,7 @@ the west and east edges and on M5 on the south edge, at a pitch of 0.24 um.
 The north edge has no pins. Bus bits ascend from bit 0 at the south end of a
 west or east group and at the west end of a south group. The positions below
 are read from the abstract of run full-4; every signal and supply pin is
-the same as in full-2's abstract.
+the same in the abstracts of full-2 and full-5.
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +136,8 @@ the same as in full-2's abstract.
      - scan_en, test_mode, scan_in[8:0], scan_out[8:0]
 
 The abstract obstructs M1 and M2 over the whole block and holds the block's
-own wires on M3 to M7 as obstructions (3,419, 4,743, 3,055, 771 and 101
-rectangles on full-4), so a router can pass over the block in the gaps. The
+own wires on M3 to M7 as obstructions (3,220, 4,903, 3,055, 814 and 124
+rectangles on full-5), so a router can pass over the block in the gaps. The
 block's timing was closed without wires of yours above it: if you want none,
 put a routing blockage over the block on M1 to M7. The obstructions also
 cover the supply straps on M8 and M9 and the cells' threshold-voltage layers.
@@ -171,12 +174,12 @@ net on each layer at a pitch of 20 um.
      - x = 2.16 to 180.9
 
 M9 is the kit's top routing layer, so your grid's M9 straps must lie on the
-block's M9 straps. In the sign-off run of full-4, with the M9 straps as ideal
-sources, the static drop was 13.3 mV (1.90% of 0.70 V) on VDD, at
-u_acc_bank2, and 12.5 mV (1.79%) on VSS, at u_acc_bank1, against the
-specification's 2% on each rail. That run counted 70.58 mW at TT from the
-workload on the final netlist (the full-load figure under Power). Of that,
-47.86 mW is macro power: each
+block's M9 straps. In the sign-off run of full-5, with the M9 straps as ideal
+sources, the static drop was 11.1 mV (1.59% of 0.70 V) on VDD, at
+u_acc_bank2, and 10.4 mV (1.49%) on VSS, at u_acc_bank1, against the
+specification's 2% on each rail (1.90% and 1.79% in release 1.0.1). That run
+counted 60.00 mW at TT from the workload on the final netlist (the full-load
+figure under Power). Of that, 37.31 mW is macro power: each
 macro's power from its Liberty view at that activity, plus the
 specification's 1.5 mW for each 256x128 or 64x256 macro (five of them) and
 1.0 mW for each 128x64 macro (four), 11.5 mW in all. Your grid's drop to the
@@ -187,7 +190,7 @@ Power
 -----
 
 The power figures come from the sign-off command's power check on the final
-netlist of run full-4 with its extracted parasitics, at TT (0.70 V, 25 C) in
+netlist of run full-5 with its extracted parasitics, at TT (0.70 V, 25 C) in
 the functional mode, with clk at 1.0 GHz and pclk at 200 MHz. Each figure has
 a testbench run of its own on that netlist. Activity is counted only over the
 span in which the run carries its load, so the reset and the configuration at
@@ -207,22 +210,25 @@ comes from a simulation without cell delays.
      - ``workload``
      - two 16-frame tiles back to back, a window every 160 cycles
      - 4,140.5 to 9,561.5 (5,421) of 11,768.9
-     - 100% of 234,554
+     - 100% of 234,701
    * - idle
      - ``idle``
      - clocks running, no windows
      - 4,293.9 to 6,293.0 (1,999) of 7,863.9
-     - 100% of 234,554
+     - 100% of 234,701
    * - half rate
      - ``half_rate``
      - one 16-frame tile, a window every 320 cycles
      - 4,140.5 to 9,401.5 (5,261) of 11,608.9
-     - 100% of 234,554
+     - 100% of 234,701
 
-The standard-cell figure includes the clock tree's buffers and clock gates,
-which are also given alone. Macro power is each macro's Liberty power at the
-run's activity plus the specification's 11.5 mW addition (see Supply pins
-and IR drop).
+Each macro is clocked through a clock gate that opens only in the cycles that
+access it, so a macro's power follows its accesses. Macro power is each
+macro's Liberty power at the run's activity plus the specification's 1.5 mW
+for each 256x128 or 64x256 macro and 1.0 mW for each 128x64 macro, 11.5 mW in
+all (see Supply pins and IR drop). The standard-cell figure includes the
+clock tree's buffers and clock gates, which are also given alone. Release
+1.0.1, whose macro clocks ran free, is given beside each figure.
 
 .. list-table::
    :header-rows: 1
@@ -232,30 +238,60 @@ and IR drop).
      - of which clock tree (mW)
      - macros (mW)
      - total (mW)
-     - run
+     - release 1.0.1 total (mW)
    * - full load
-     - 22.72
-     - 6.31
-     - 47.86
+     - 22.69
+     - 6.26
+     - 37.31
+     - 60.00
      - 70.58
-     - full-4 sign-off, TT
    * - idle
-     - 2.78
-     - 2.17
-     - 47.64
+     - 2.54
+     - 1.93
+     - 12.66
+     - 15.20
      - 50.41
-     - full-4, power check on the idle run, TT
    * - half rate
-     - 13.03
-     - 4.32
-     - 47.75
+     - 12.90
+     - 4.18
+     - 25.46
+     - 38.36
      - 60.78
-     - full-4, power check on the half-rate run, TT
+
+The macros by master, release 1.0.1 against full-5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - master (count)
+     - full load (mW)
+     - idle (mW)
+     - half rate (mW)
+   * - fakeram_256x128 (3)
+     - 12.99, now 11.53
+     - 12.96, now 4.89
+     - 12.97, now 8.31
+   * - fakeram7_64x256 (2)
+     - 8.69, now 4.19
+     - 8.64, now 3.26
+     - 8.66, now 3.74
+   * - fakeregfile_128x64 (4)
+     - 26.19, now 21.59
+     - 26.04, now 4.52
+     - 26.11, now 13.42
+
+At idle every macro gate stays shut, so each macro takes its leakage
+(0.129 mW) and the specification's figure. At full load the accumulator
+reads and writes each register file in most cycles, and each open cycle
+charges both of its clock pins, so the register files keep most of their
+power. Budget the block's power with the totals above.
 
 ``scripts/power_ratios.py`` reads the three reports, checks that they
 measured three different runs of one design in one mode and at one corner,
-and divides the standard-cell figures. Both ratios and the gating share pass
-on run full-4:
+and divides the standard-cell figures. ``scripts/macro_power.py`` holds the
+macros' idle power to the specification's figures plus their leakage plus
+0.5 mW, so that a macro gate that never closes fails. All pass on run
+full-5:
 
 .. list-table::
    :header-rows: 1
@@ -267,25 +303,28 @@ on run full-4:
      - run
    * - idle standard-cell power
      - at most 15% of full load
-     - 12.2% (2.78 of 22.72 mW)
+     - 11.2% (2.54 of 22.69 mW)
      - passes
-     - full-4, ``scripts/power_ratios.py``
+     - full-5, ``scripts/power_ratios.py``
    * - half-rate standard-cell power
      - at most 60% of full load
-     - 57.3% (13.03 of 22.72 mW)
+     - 56.9% (12.90 of 22.69 mW)
      - passes
-     - full-4, ``scripts/power_ratios.py``
+     - full-5, ``scripts/power_ratios.py``
+   * - macro power at idle
+     - at most 13.16 mW (11.5 mW, leakage 1.16 mW, 0.5 mW)
+     - 12.66 mW
+     - passes
+     - full-5, ``scripts/macro_power.py``
    * - flip-flops behind clock gates
      - at least 90%
      - 96.1% (8,934 of 9,300)
      - passes
-     - full-4, ``scripts/gating_share.py`` on the final netlist
+     - full-5, ``scripts/gating_share.py`` on the final netlist
 
-At idle the clock tree takes 2.17 of the 2.78 mW: the trunk, branch, ungated
-leaf, macro and delay buffers above the gates run on every cycle, while the
-gates stay shut and their leaf buffers and balance delay stand still. The
-block's idle figure with the macros is 50.41 mW, of which 47.64 mW is macro
-power, so budget the block's idle power with the figures above.
+At idle the clock tree takes 1.93 of the 2.54 mW: the trunk, branch,
+ungated leaf and delay buffers above the gates run on every cycle, while the
+gates stay shut and their leaf buffers and balance delay stand still.
 
 Clocks
 ------
@@ -311,7 +350,7 @@ The specification allows at most 350 ps of insertion delay and 80 ps of skew
 inside the block at every corner, so that you can balance clk with the ISP's
 other blocks. The figures below are the latest and the spread of the arrival
 at every clock sink, macro clock pins included, measured by
-``scripts/clock_tree.py`` on full-4's final database with the SPEF of each
+``scripts/clock_tree.py`` on full-5's final database with the SPEF of each
 corner. The clk tree reaches 9,224 sinks, 13 of them macro clock pins, and
 the pclk tree 89.
 
@@ -325,46 +364,48 @@ the pclk tree 89.
      - run
    * - clk
      - SS
-     - 309.5
-     - 49.6
-     - full-4
+     - 310.6
+     - 46.3
+     - full-5
    * - clk
      - TT
-     - 244.3
-     - 38.4
-     - full-4
+     - 252.1
+     - 41.4
+     - full-5
    * - clk
      - FF
-     - 213.1
-     - 37.4
-     - full-4
+     - 222.4
+     - 43.5
+     - full-5
    * - pclk
      - SS
-     - 113.7
-     - 29.6
-     - full-4
+     - 112.8
+     - 29.0
+     - full-5
    * - pclk
      - TT
-     - 86.6
-     - 23.4
-     - full-4
+     - 85.6
+     - 22.5
+     - full-5
    * - pclk
      - FF
-     - 72.4
-     - 20.2
-     - full-4
+     - 71.2
+     - 19.1
+     - full-5
 
-Every figure is within both limits on run full-4, with 40.5 ps of margin on
-the insertion of clk at SS. The SS and FF figures come from the sign-off
+Every figure is within both limits on run full-5, with 39.4 ps of margin on
+the insertion of clk at SS. The 13 macro clock pins are sinks like the
+registers, each behind its macro's gate. The SS and FF figures come from the sign-off
 run's own clock check, the TT figures from the same script run alone with
 ``--corners tt``.
 
 The tree is built so that little of it runs while the block idles: the clock
 gates stand near the top, each copied once for every region of up to 96 of
 its registers, and the leaf buffers and the balance delay hang below them.
-As the tree stage of full-4 built it, only 4 trunk buffers, 51 branch
-buffers, 37 buffers of ungated leaves, 9 macro clock buffers and 63 delay
-cells run on every cycle.
+In the final netlist of full-5, only 4 trunk buffers, 48 branch buffers, 34
+buffers of ungated leaves and 57 delay cells run on every cycle. The macros'
+clocks hang below their gates, where release 1.0.1 had 9 free-running macro
+clock buffers.
 
 Port budgets
 ------------
@@ -374,7 +415,8 @@ registers, not from the clock pin. The SDC names a register near that mean as
 the reference pin of every input and output delay. When your registers at an
 interface are clocked at the block's mean arrival, the budget below is the
 time that your side may use, and the block takes the rest of the period. The
-sign-off run of full-4 measured these mean arrivals:
+sign-off run of full-5 measured these mean arrivals (full-4: 260.7, 207.0 and
+179.6 ps for clk):
 
 .. list-table::
    :header-rows: 1
@@ -385,15 +427,15 @@ sign-off run of full-4 measured these mean arrivals:
      - FF (ps)
      - run
    * - clk
-     - 260.7
-     - 207.0
-     - 179.6
-     - full-4 sign-off
+     - 263.1
+     - 209.2
+     - 181.5
+     - full-5 sign-off
    * - pclk
      - 98.8
      - 75.2
      - 62.8
-     - full-4 sign-off
+     - full-5 sign-off
 
 The budgets are equal in both modes, apart from the scan ports. Every input
 is driven by BUFx2_ASAP7_75t_R in the SDC, clocks and resets included.
@@ -525,7 +567,7 @@ are stitched by placement and, once the clock tree stands, stitched again in
 the order of each flip-flop's leaf driver, so that the flip-flops of one leaf
 follow each other. ASAP7's scan flip-flop has only an inverted output, so
 every stage inverts. The inversion below is that of the whole chain, from
-scan_in to scan_out. The chains of run full-4, as listed in
+scan_in to scan_out. The chains of run full-5, as listed in
 ``build/flow/reports/scan_chains.txt``, are:
 
 .. list-table::
@@ -542,55 +584,55 @@ scan_in to scan_out. The chains of run full-4, as listed in
      - clk
      - 1,152
      - none
-     - ``u_regs.ttile[56]$_SDFFE_PP0P_``
-     - ``u_matcher.g_lane[0].u_lane.sum[1]$_DFF_P_``
+     - ``u_regs.ttile[57]$_SDFFE_PP0P_``
+     - ``u_matcher.g_lane[2].u_lane.partial[35]$_DFF_P_``
    * - 1
      - clk
      - 1,152
      - none
-     - ``u_matcher.g_lane[0].u_lane.sum[0]$_DFF_P_``
-     - ``u_ingest.in_valid$_SDFF_PP0_``
+     - ``u_matcher.g_lane[2].u_lane.partial[48]$_DFF_P_``
+     - ``u_matcher.g_lane[0].u_lane.difference[189]$_DFF_P_``
    * - 2
      - clk
      - 1,152
      - none
-     - ``u_ingest.g_half[1].columns[109]$_DFFE_PP_``
-     - ``u_matcher.g_lane[0].u_lane.difference[155]$_DFF_P_``
+     - ``u_matcher.g_lane[0].u_lane.difference[176]$_DFF_P_``
+     - ``u_ingest.g_half[0].columns[98]$_DFFE_PP_``
    * - 3
      - clk
      - 1,151
      - inverted
-     - ``u_ingest.g_half[1].columns[116]$_DFFE_PP_``
-     - ``u_matcher.g_lane[2].u_lane.partial[32]$_DFF_P_``
+     - ``u_ingest.g_half[0].columns[107]$_SDFFCE_PN0P_``
+     - ``u_matcher.g_lane[0].u_lane.difference[83]$_DFF_P_``
    * - 4
      - clk
      - 1,151
      - inverted
-     - ``u_matcher.g_lane[2].u_lane.partial[27]$_DFF_P_``
-     - ``u_matcher.u_ref_row_bank.g_row[1].value[172]$_DFF_P_``
+     - ``u_matcher.g_lane[0].u_lane.difference[58]$_DFF_P_``
+     - ``u_matcher.g_lane[1].u_lane.difference[36]$_DFF_P_``
    * - 5
      - clk
      - 1,151
      - inverted
-     - ``u_matcher.u_ref_row_bank.g_row[1].value[155]$_DFF_P_``
-     - ``u_drain.u_fifo.g_slot[2].slot[2]$_DFF_P_``
+     - ``u_drain.out_beat[2]$_SDFF_PP0_``
+     - ``u_matcher.u_ref_row_bank.g_slot[4].value[151]$_DFF_P_``
    * - 6
      - clk
      - 1,151
      - inverted
-     - ``u_drain.u_fifo.g_slot[2].slot[80]$_DFF_P_``
-     - ``u_weight.g_robust[2].u_robust_table.value[2]$_DFF_P_``
+     - ``u_drain.out_beat[54]$_SDFF_PP0_``
+     - ``u_acc.g_delay[4].stage_pair[37]$_DFF_P_``
    * - 7
      - clk
      - 1,151
      - inverted
-     - ``u_weight.g_robust[2].u_robust_table.value[1]$_DFF_P_``
-     - ``u_acc.g_lane[1].u_lane.product_middle[10]$_DFF_P_``
+     - ``u_acc.g_delay[4].stage_pair[11]$_DFF_P_``
+     - ``u_acc.g_lane[1].u_lane.product_middle[6]$_DFF_P_``
    * - 8
      - pclk
      - 89
      - inverted
-     - ``u_bridge.addr[1]$_DFFE_PP_``
+     - ``u_bridge.wdata[6]$_DFFE_PP_``
      - ``u_bridge.prdata[28]$_SDFFE_PP0P_``
 
 To shift, hold scan_en and test_mode at 1 and rst_n and presetn at 1, and run
@@ -609,12 +651,12 @@ chain file and compares what comes out. Run it on the final netlist with:
 
    python3 scripts/scan_shift.py build/flow/6_final.v build/flow/reports/scan_chains.txt
 
-In the sign-off run of full-4 all nine chains of the final netlist shifted
+In the sign-off run of full-5 all nine chains of the final netlist shifted
 3,488 cycles without error:
 
 .. code-block:: text
 
-   scan_shift: PASS, 9 chains shift 3488 cycles without error (1533 s)
+   scan_shift: PASS, 9 chains shift 3488 cycles without error (1389 s)
 
 Estimates
 ---------

@@ -1,6 +1,49 @@
 Releases
 ========
 
+Release 1.1 (release build pending)
+-----------------------------------
+
+Release 1.1 puts each of the nine SRAM macros behind a clock gate of its own,
+so that a macro's clock pins toggle only in the cycles that access it. The
+development build of this change is run full-5 (runs/full-5.rst). The release
+build of ``make signoff`` from an empty build folder, and the release run
+after it, have not been run yet, so 1.1 is not released and release 1.0.1
+stays the release to integrate.
+
+What changes for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port, pin place, outline, macro place or mode changes, and the SDC of both
+modes is that of release 1.0.1. The netlist, the LEF's contents inside the
+outline, the Liberty timing models at SS, TT and FF and the SPEF are new, and
+the power figures fall (see :doc:`integration`, Power). In the shift mode
+scan_en opens every macro gate, so every macro sees every shift clock, as
+before. The functional behaviour at the ports is unchanged, and the testbench
+and its cases are those of release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change
+   * - RTL
+     - a clock gate in each memory wrapper, enabled by the macro's access
+       (ce, or ren or wen), test enable on scan_en; an assertion in each
+       wrapper that every access has a clock edge
+   * - clock tree
+     - each macro gate is a tap with its macro's balance delay below it, and
+       the free-running macro clock buffers are gone
+   * - test enable
+     - the clock gates' test enables have a buffer tree of their own from the
+       gates' places
+   * - checks
+     - ``scripts/macro_power.py`` holds the macros' idle power to the
+       specification's figures, their leakage and 0.5 mW, in ``make
+       signoff``; ``make final`` also writes the test-enable slew of every
+       gate at SS
+
 Release 1.0.1
 -------------
 

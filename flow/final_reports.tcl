@@ -15,7 +15,7 @@ foreach input [list $::env(FINAL_DB) $spef $sdc] {
     error "final: cannot read $input"
   }
 }
-if {$check ni {setup hold gate enable}} {
+if {$check ni {setup hold gate enable macro}} {
   error "final: no report of kind $check"
 }
 
@@ -163,9 +163,75 @@ if {$check eq "gate"} {
     }
   }
   lassign [lindex $slews 0] worst worst_gate
+
+  # Scan flip-flops, on the resizer's tree
+  set flop_worst 0.0
+  set flop_pin ""
+  set flops 0
+  foreach pin [get_pins -hierarchical */SE] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "final: no slew at [get_full_name $pin]"
+    }
+    incr flops
+    if {$slew > $flop_worst} {
+      set flop_worst $slew
+      set flop_pin [string map {\\ {}} [get_full_name $pin]]
+    }
+  }
   set summary [format "final: test-enable slew at %s worst %.1f ps at %s, %d of %d gates over 250 ps, %d tree buffers" \
     [string toupper $corner] $worst $worst_gate $over_250 [llength $slews] $buffers]
+  set lines [linsert $lines 0 [format "Scan enable of %d scan flip-flops, worst %.1f ps at %s" $flops $flop_worst $flop_pin] ""]
   write_report $report $summary [join $lines \n]
+} elseif {$check eq "macro"} {
+
+  # Enable paths of the macro clock gates
+  # Each macro's gate takes its enable at its own clock pin, earlier than the macro pin, so the enable's slack
+  # there is listed beside that of the access pins of the macro.
+  set lines [list [format "%8s  %8s  %-40s %s" "gate ps" "pin ps" "gate" "macro access pin"]]
+  set paths ""
+  set gates 0
+  set worst ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getName]
+    set clock_net [[$inst findITerm [expr {[$inst findITerm clk] ne "NULL" ? "clk" : "rclk"}]] getNet]
+    set gate [[$clock_net getFirstOutput] getInst]
+    while {[regexp {^(BUF|HB)} [[$gate getMaster] getName]]} {
+      set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
+    }
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "final: $macro is not clocked by a clock gate"
+    }
+    set gate_slack [get_property [get_pins [$gate getName]/ENA] slack_max]
+    foreach access {ce_in ren_in wen_in} {
+      set pin [get_pins -quiet $macro/$access]
+      if {[llength $pin] == 0} {
+        continue
+      }
+      lappend lines [format "%8.1f  %8.1f  %-40s %s" $gate_slack [get_property $pin slack_max] \
+        [string map {\\ {}} [$gate getName]] $macro/$access]
+    }
+    if {$worst eq "" || $gate_slack < $worst} {
+      set worst $gate_slack
+      set worst_gate [$gate getName]
+    }
+    sta::redirect_string_begin
+    report_checks -path_delay max -to [get_pins [$gate getName]/ENA] -format full_clock_expanded -digits 1
+    append paths [sta::redirect_string_end]
+    incr gates
+  }
+  if {$gates != 9} {
+    error "final: $gates macros found, 9 expected"
+  }
+  set summary [format "final: macro gate enable slack at %s worst %.1f ps at %s, %d gates" [string toupper $corner] \
+    $worst [string map {\\ {}} $worst_gate] $gates]
+  write_report $report $summary "[join $lines \n]\n\n$paths"
 } else {
 
   # Worst paths by group

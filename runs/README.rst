@@ -234,3 +234,15 @@ is the standard-cell area of the placed design, without taps and macros.
      - 68,006
      - 9,425
      - release-1.0.1.rst
+   * - full-5
+     - RTL 99069ca, flow e97f9d9, from an empty build folder at 8 threads
+     - GDS and full sign-off (SIGNOFF PASS, every own check passes, figures
+       recorded); the macro clock gates of release 1.1, development build
+     - +31.1
+     - 0.0
+     - +9.6
+     - 0
+     - 0 router, 0 deck
+     - 68,063
+     - 9,431
+     - full-5.rst

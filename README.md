@@ -9,22 +9,25 @@ sends 16x16 binned entries (a 25-bit sum and a 14-bit weight total each) to the
 ISP's normalizer. It is one flat block, `dianthus`, on ASAP7 at 1.0 GHz at the
 SS corner, with nine SRAM macros.
 
-![Routed block, run full-4 and release 1.0.1](runs/full-4-layout-small.png)
+![Routed block, run full-5](runs/full-5-layout-small.png)
 
-**Release 1.0.1** is commit 58234e8. `make signoff` from an empty build folder
-at the Makefile's 8 threads (run release-1.0.1, runs/release-1.0.1.rst) gives
-SIGNOFF PASS (29 checks pass; lock, frozen, antenna, levels and faults have
-nothing to judge), and every one of the project's own checks passes on the
-same database. The lock check had no locked copy to compare with beside that
-checkout, and a lock-only run there afterwards passes. `signoff run
-signoff/dianthus.toml --release` on the same checkout and database gives
-SIGNOFF PASS with 30 checks, the lock among them, and its record check finds
-every figure within 2% of runs/signoff.csv. The release run started once make
-had written the GDS and the views, beside make's own sign-off run. The build
-wrote every stage database byte for byte equal to run full-4's, so the layout
-and the figures below are release 1.0's. The placed size stays open in
-signoff/pending (68,006 cells against the architecture's estimate of about
-50,000).
+**Release 1.0.1** is commit 58234e8, signed off from an empty build folder
+(run release-1.0.1, runs/release-1.0.1.rst), and it stays the release to
+integrate until release 1.1 has been built.
+
+**Release 1.1 (in progress)** puts each of the nine SRAM macros behind a clock
+gate of its own, enabled by the macro's access, so that the idle power falls
+from 50.41 mW to 15.20 mW at TT. Its development build, run full-5
+(runs/full-5.rst), was built from an empty build folder at the Makefile's 8
+threads with the RTL of commit 99069ca and the flow of commit e97f9d9. `make
+signoff` on it gives SIGNOFF PASS (29 checks pass; frozen, antenna, levels,
+faults and record have nothing to judge), and every one of the project's own
+checks passes, the new idle macro-power check among them. Its figures are in
+runs/signoff.csv and in the table below. The release build of 1.1 (`make
+signoff` from an empty build folder on the release commit, then `signoff run
+signoff/dianthus.toml --release`) has not been run yet. The placed size stays
+open in signoff/pending (68,063 cells against the architecture's estimate of
+about 50,000).
 
 ## Releases
 
@@ -32,52 +35,68 @@ signoff/pending (68,006 cells against the architecture's estimate of about
 |---|---|---|---|---|
 | 1.0 | efb7396 (stage inputs of 4bed0ab) | 2026-12-21, run full-4, on a build folder that held full-4's stages | first release: the tree with its balance delay below the gates, both power ratios met | placed size; two mutant survivors; thin slew and hold margins |
 | 1.0.1 | 58234e8 | 2026-12-21, run release-1.0.1, from an empty build folder | bench cases for DR-14 (closes right behind an accepted frame) and DR-16 (clk reset with the fetcher not reset); interface and integration notes on that reset; review rows DR-14 to DR-17; GDS, views and pictures rebuilt by content; final reports of gate clock-pin slew and worst paths; RTL and layout unchanged | as 1.0; DR-15 waits for release 1.1 |
+| 1.1 | not yet released | development build 2026-12-22, run full-5; release build not run | a clock gate for each SRAM macro with wrapper assertions (DR-15), the macro gates as taps of the tree, a test-enable tree, the idle macro-power check, new views and power figures | release build and release run; placed size; two mutant survivors; a data pin at 319.9 ps of slew at SS |
 
 doc/release.rst gives each release's content, views and known limitations.
 
 ## Targets and results
 
-The figures are from run release-1.0.1 (runs/release-1.0.1.rst, commit
-58234e8), whose stage databases equal run full-4's byte for byte. The
-clock tree at TT was measured on full-4 alone (runs/full-4.rst).
+The figures are from run full-5 (runs/full-5.rst: RTL of commit 99069ca,
+flow of commit e97f9d9), the development build of release 1.1, with
+release 1.0.1's beside the power targets of this release.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| function | bit-exact against the model | 12 of 12 bench runs pass on the RTL, with the closes of DR-14 and the reset of DR-16; gate-level bench passes on the synthesized and final netlists | release-1.0.1 sign-off, `bench`, `gatesim` |
-| throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles); 160 at SAD_LANES = 5 and 10 on the RTL | release-1.0.1 sign-off, `bench`; `make bench-lanes` in the CI run of commit 4ea378b |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors change no port (tb/README.rst) | release-1.0.1 sign-off, `mutants` |
-| coverage | 90% of lines and branches | 100% lines, 98.9% branches | release-1.0.1 sign-off, `coverage` |
-| equivalence | final netlist equal to the synthesized one | passes (scan_en = 0) | release-1.0.1 sign-off, `equiv` |
-| setup | no violation, every mode and corner | passes, worst +20.7 ps at SS | release-1.0.1 sign-off, `slack` |
-| hold | no violation, every mode and corner | passes, worst +9.9 ps at FF | release-1.0.1 sign-off, `slack` |
-| clock insertion and skew | at most 350 ps and 80 ps, every sink, every corner | clk 309.5 ps and 49.6 ps at SS, 213.1 and 37.4 at FF (13 macro clock pins included); pclk 113.7 and 29.6 ps at SS; clk 244.3 and 38.4 at TT on full-4 | release-1.0.1, scripts/clock_tree.py on the final database |
-| clock-pin slew | at most 60 ps at TT | 55.7 ps at the worst register clock pin; 49.6 ps at the worst clock-gate clock pin | release-1.0.1 sign-off, `clocks` (register pins); the gate pins from `make final` (`build/flow/reports/6_final_func_gate_slew_tt.txt`) |
-| ports | a buffer at every port | passes | release-1.0.1 sign-off, `electrical` |
-| routing and DRC | no marker | none | release-1.0.1 sign-off, `routing`, `drc` |
-| LVS, grid, IR drop | clean, static drop at most 2% | pass, drop 1.90% | release-1.0.1 sign-off, `lvs`, `grid`, `ir` |
-| crossings | every crossing with its scheme | 9 of 9 | release-1.0.1 sign-off, `crossings` |
-| utilization | 54% at the floorplan | 53.8% of a 178.74 um square core; 56.4% in the final layout | release-1.0.1, scripts/utilization.py and sign-off `placement` |
-| outline | 32,800 to 34,000 um2, width to height 0.97 to 1.03 | 183.06 um square, 33,511 um2 | release-1.0.1 sign-off, `goals` |
-| placed size | about 50,000 cells | 68,006 cells in the final layout, 1,746 of them hold cells | release-1.0.1 sign-off, `placement` |
-| planned size | estimated at about 50,000 placed cells, corrected to about 63,000 at synthesis (SAD_LANES = 3) | 63,021 cells at synthesis, 68,006 placed | release-1.0.1, synthesis cells by unit and sign-off `placement` |
-| hold cells | 5,000 to 7,000 | 1,746 (1,182 at the tree, 497 at global route, 67 in the ECO) | release-1.0.1, stage logs |
-| scan | 8 clk chains and 1 pclk chain, balanced, by placement | 8 of 1,151 to 1,152 and 1 of 89, restitched by leaf after the tree | release-1.0.1, the chain file of the tree stage and scripts/scan_shift.py on the final netlist |
-| SLVT share | at most 28% of cells | 13.2% in the final layout | release-1.0.1, scripts/slvt_share.py |
-| flip-flops behind clock gates | at least 90% | 96.1% (8,934 of 9,300) | release-1.0.1, scripts/gating_share.py on the final netlist |
-| unknown control outputs after reset | none | none (Icarus) | release-1.0.1, scripts/four_state_sim.py |
-| scan shift | a pattern through every chain of the final netlist | all 9 chains, 3,488 cycles | release-1.0.1, scripts/scan_shift.py |
-| idle and half-rate power | at most 15% and 60% of full load | idle 12.2%, half rate 57.3% of standard-cell power (2.78, 13.03 and 22.72 mW at TT); 70.58 mW in all at full load with the macros | release-1.0.1, scripts/power_ratios.py |
-| sign-off | SIGNOFF PASS | `make signoff`: SIGNOFF PASS, 29 checks pass and five have nothing to judge, every own check passes; release run: SIGNOFF PASS, 30 checks pass | release-1.0.1, `make signoff` and `signoff run --release` |
+| function | bit-exact against the model | 12 of 12 bench runs pass on the RTL with the wrapper assertions; gate-level bench passes on the synthesized and final netlists | full-5 sign-off, `bench`, `gatesim` |
+| throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles); 160 at SAD_LANES = 5 and 10 on the RTL | full-5 sign-off, `bench`; `make bench-lanes` in the CI run of commit e97f9d9 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors change no port (tb/README.rst) | full-5 sign-off, `mutants` |
+| coverage | 90% of lines and branches | 100% lines, 98.5% branches | full-5 sign-off, `coverage` |
+| equivalence | final netlist equal to the synthesized one | passes (scan_en = 0) | full-5 sign-off, `equiv` |
+| setup | no violation, every mode and corner | passes, worst +31.1 ps at SS | full-5 sign-off, `slack` |
+| hold | no violation, every mode and corner | passes, worst +9.6 ps at FF | full-5 sign-off, `slack` |
+| clock insertion and skew | at most 350 ps and 80 ps, every sink, every corner | clk 310.6 ps and 46.3 ps at SS, 252.1 and 41.4 at TT, 222.4 and 43.5 at FF (13 macro clock pins included); pclk 112.8 and 29.0 ps at SS | full-5, scripts/clock_tree.py on the final database |
+| clock-pin slew | at most 60 ps at TT | 54.5 ps at the worst register clock pin; 39.1 ps at the worst clock-gate clock pin | full-5 sign-off, `clocks`; `build/flow/reports/6_final_func_gate_slew_tt.txt` |
+| test-enable slew | at most 250 ps at SS at every clock gate (release 1.1) | 70.8 ps at the worst of 335 gates (317.5 ps in release 1.0.1) | full-5, `build/flow/reports/6_final_func_enable_ss.txt` |
+| macro gate enables | on time at the gate's clock pin at SS | worst slack +255.0 ps (u_window_store1), none from a register a cycle ahead | full-5, `build/flow/reports/6_final_func_macro_ss.txt` |
+| ports | a buffer at every port | passes | full-5 sign-off, `electrical` |
+| slew and capacitance | within the kit's limits | passes; worst slew 319.9 ps at SS against 320 (u_acc.c4906/A2) | full-5 sign-off, `electrical` |
+| routing and DRC | no marker | none | full-5 sign-off, `routing`, `drc` |
+| LVS, grid, IR drop | clean, static drop at most 2% | pass, drop 1.59% | full-5 sign-off, `lvs`, `grid`, `ir` |
+| crossings | every crossing with its scheme | 9 of 9 | full-5 sign-off, `crossings` |
+| utilization | 54% at the floorplan | 53.8% of a 178.74 um square core | full-5, scripts/utilization.py |
+| outline | 32,800 to 34,000 um2, width to height 0.97 to 1.03 | 183.06 um square, 33,511 um2 | full-5 sign-off, `goals` |
+| placed size | about 50,000 cells | 68,063 cells in the final layout, 1,624 of them hold cells | full-5 sign-off, `placement` and scripts/slvt_share.py |
+| planned size | estimated at about 50,000 placed cells, corrected to about 63,000 at synthesis (SAD_LANES = 3) | 63,043 cells at synthesis, 68,063 placed | full-5, synthesis cells by unit |
+| hold cells | 5,000 to 7,000 | 1,624 (1,260 at the tree, 275 at global route, 89 in the ECO) | full-5, stage logs |
+| scan | 8 clk chains and 1 pclk chain, balanced, by placement | 8 of 1,151 to 1,152 and 1 of 89, restitched by leaf after the tree | full-5, the chain file of the tree stage and scripts/scan_shift.py on the final netlist |
+| SLVT share | at most 28% of cells | 14.3% in the final layout | full-5, scripts/slvt_share.py |
+| flip-flops behind clock gates | at least 90% | 96.1% (8,934 of 9,300) | full-5, scripts/gating_share.py on the final netlist |
+| unknown control outputs after reset | none | none (Icarus) | full-5, scripts/four_state_sim.py |
+| scan shift | a pattern through every chain of the final netlist | all 9 chains, 3,488 cycles | full-5, scripts/scan_shift.py |
+| idle and half-rate standard-cell power | at most 15% and 60% of full load | idle 11.2%, half rate 56.8% (2.54, 12.90 and 22.69 mW at TT) | full-5, scripts/power_ratios.py |
+| power with the macros at TT (release 1.1) | idle at most 17 mW, half rate at most 45 mW, full load below 70.58 mW | idle 15.20, half rate 38.36, full load 60.00 mW (release 1.0.1: 50.41, 60.78, 70.58) | full-5, sign-off `power` and the idle and half-rate power checks |
+| macro power at idle | at most the specification's 11.5 mW, the macros' leakage (1.16 mW) and 0.5 mW | 12.66 mW (47.64 mW in release 1.0.1) | full-5, scripts/macro_power.py |
+| sign-off | SIGNOFF PASS | `make signoff`: SIGNOFF PASS, 29 checks pass and five have nothing to judge, every own check passes; the release run is not yet run | full-5, `make signoff` |
+
+The power figures by load and macro master, with the activity behind each,
+are in doc/integration.rst, section Power.
 
 ## RTL freeze
 
-The RTL is frozen as of commit d2fedf8, and no run since has called for a
-change. The cases added in release 1.0.1 pass on it. The outline is fixed at 183.06 um square (33,511 um2), sized at 54%
-utilization on the synthesized netlist, and the locked limits hold it there.
+The RTL was frozen as of commit d2fedf8 through release 1.0.1. Commit 99069ca
+changes it for release 1.1, because release 1.0.1's idle power report gave
+the free-running macro clocks 47.64 mW of the block's 50.41 mW (DR-15): the
+three memory wrappers each gain a clock gate and an assertion, and the top
+passes scan_en to them. The locked testbench and cases of release 1.0.1 pass
+on it unchanged. The outline is fixed at 183.06 um square (33,511 um2),
+sized at 54% utilization on the synthesized netlist, and the locked limits
+hold it there.
 
 ## Open items
 
-- The placed size is 68,006 cells against about 50,000. Every lane count
+- Release 1.1 is not yet built: `make signoff` from an empty build folder on
+  its release commit and the release run are still to run.
+- The placed size is 68,063 cells against about 50,000. Every lane count
   is above 50,000 at synthesis, so SAD_LANES is 3, the nearest; the
   specification's plan is now corrected to the measured units.
 - Two mutants survive in the draw and stay as listed misses, since no input
@@ -90,15 +109,16 @@ utilization on the synthesized netlist, and the locked limits hold it there.
   does not wait for the pass ahead of it. For the close by a dropped last
   frame and by a new frame 0, the drain reads each entry only after the pass
   has written it, so no port shows that fault (tb/README.rst).
-- DR-15, a macro clock gate that never closes, is for release 1.1, which
-  adds those gates. Release 1.0.1 has none.
+- The testbench cannot show that a macro gate closes: only the idle
+  macro-power check does. The wrapper assertions run on the RTL alone,
+  since synthesis flattens the wrappers.
 - The kit's SRAM views are typical only and their power is what Liberty and
   the specification state, so every timing, power and IR-drop figure that
   involves a macro is an estimate.
-- Thin margins on full-4, and so on release 1.0.1: the test-enable pins of the clock gates reach
-  317.5 ps of slew at SS against the 320 ps limit (u_matcher.u_next_gate's
-  fourth region copy), the worst register clock pin 55.7 ps at TT against
-  60 ps, and hold +9.9 ps at FF.
+- Thin margins on full-5: a data pin in the accumulator (u_acc.c4906/A2, one
+  of 61 loads of a placement repair buffer) reaches 319.9 ps of slew at SS
+  against the kit's 320 ps, the worst register clock pin 54.5 ps at TT
+  against 60 ps, and hold +9.6 ps at FF (+9.9 ps in release 1.0.1).
 
 ## Layout of the repository
 
@@ -113,7 +133,7 @@ utilization on the synthesized netlist, and the locked limits hold it there.
 | scripts/ | the project's own checks (four-state simulation, gating share, SLVT share, utilization, clock tree, scan shift, power ratios, macro power) |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | table of runs and a record of each run that decided something |
-| views/ | hand-off abstract and timing models, generated by `make views` (from run full-4) |
+| views/ | hand-off abstract and timing models, generated by `make views` (from run full-5) |
 
 ## Tools
 
