@@ -6,9 +6,10 @@ clock (clk, 1.0 GHz), an APB clock (pclk, 200 MHz) and one supply. This page
 is for you when you place it in the ISP. Ports, registers and formats are in
 :doc:`interface`.
 
-The views and figures on this page come from run full-5, the development
+The views and figures on this page come from run full-6, the development
 build of release 1.1, in which every SRAM macro has a clock gate of its own
-(:doc:`release`). The sign-off command passes on it (``SIGNOFF PASS``, 29
+(:doc:`release`). Full-6 is run full-5's layout to detailed routing with
+the ECO run again with a slew margin. The sign-off command passes on it (``SIGNOFF PASS``, 29
 checks passed), and so do the project's own checks, the idle and half-rate
 power ratios and the idle macro-power check among them. Release 1.1 has not
 been built yet; the views of release 1.0.1 (run full-4) are in its commit,
@@ -19,7 +20,7 @@ Views
 
 ``make views`` writes every view from the final database
 (``build/flow/6_final.odb``) and its GDS. It took about 11 minutes on run
-full-4's database, and about 6 minutes on full-5's with four jobs side by
+full-4's database, and about 6 minutes on full-6's with four jobs side by
 side.
 
 .. list-table::
@@ -76,11 +77,11 @@ finds the register from which each port budget counts with a procedure of
 its sign-off installation. In the copies, that register is named (for example
 ``u_matcher.g_lane[0].u_lane.luma_sample[162]$_DFF_P_/CLK`` for clk and
 ``u_bridge.prdata[22]$_SDFFE_PP0P_/CLK`` for pclk in the functional mode on
-full-5's layout), and the clocks are propagated. The sign-off run of full-5,
+full-6's layout), and the clocks are propagated. The sign-off run of full-6,
 with the project's constraints and the SPEF of each corner, gives a worst
 setup slack of +31.1 ps at SS in the functional mode and a worst hold slack
 of +24.7 ps at SS, +16.3 ps at TT and +9.6 ps at FF, equal in both modes.
-The copies themselves have not been read back on full-5's layout, so no
+The copies themselves have not been read back on full-6's layout, so no
 slack is given for them. Note that OpenSTA passes no
 clock edge through an ICG cell whose test enable is held at 1. In the shift
 mode it therefore leaves the registers behind clock gates untimed, while the
@@ -94,7 +95,7 @@ the west and east edges and on M5 on the south edge, at a pitch of 0.24 um.
 The north edge has no pins. Bus bits ascend from bit 0 at the south end of a
 west or east group and at the west end of a south group. The positions below
 are read from the abstract of run full-4; every signal and supply pin is
-the same in the abstracts of full-2 and full-5.
+the same in the abstracts of full-2 and full-6.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +137,8 @@ the same in the abstracts of full-2 and full-5.
      - scan_en, test_mode, scan_in[8:0], scan_out[8:0]
 
 The abstract obstructs M1 and M2 over the whole block and holds the block's
-own wires on M3 to M7 as obstructions (3,220, 4,903, 3,055, 814 and 124
-rectangles on full-5), so a router can pass over the block in the gaps. The
+own wires on M3 to M7 as obstructions (3,228, 4,896, 3,054, 811 and 123
+rectangles on full-6), so a router can pass over the block in the gaps. The
 block's timing was closed without wires of yours above it: if you want none,
 put a routing blockage over the block on M1 to M7. The obstructions also
 cover the supply straps on M8 and M9 and the cells' threshold-voltage layers.
@@ -174,7 +175,7 @@ net on each layer at a pitch of 20 um.
      - x = 2.16 to 180.9
 
 M9 is the kit's top routing layer, so your grid's M9 straps must lie on the
-block's M9 straps. In the sign-off run of full-5, with the M9 straps as ideal
+block's M9 straps. In the sign-off run of full-6, with the M9 straps as ideal
 sources, the static drop was 11.1 mV (1.59% of 0.70 V) on VDD, at
 u_acc_bank2, and 10.4 mV (1.49%) on VSS, at u_acc_bank1, against the
 specification's 2% on each rail (1.90% and 1.79% in release 1.0.1). That run
@@ -190,7 +191,7 @@ Power
 -----
 
 The power figures come from the sign-off command's power check on the final
-netlist of run full-5 with its extracted parasitics, at TT (0.70 V, 25 C) in
+netlist of run full-6 with its extracted parasitics, at TT (0.70 V, 25 C) in
 the functional mode, with clk at 1.0 GHz and pclk at 200 MHz. Each figure has
 a testbench run of its own on that netlist. Activity is counted only over the
 span in which the run carries its load, so the reset and the configuration at
@@ -210,17 +211,17 @@ comes from a simulation without cell delays.
      - ``workload``
      - two 16-frame tiles back to back, a window every 160 cycles
      - 4,140.5 to 9,561.5 (5,421) of 11,768.9
-     - 100% of 234,701
+     - 100% of 234,709
    * - idle
      - ``idle``
      - clocks running, no windows
      - 4,293.9 to 6,293.0 (1,999) of 7,863.9
-     - 100% of 234,701
+     - 100% of 234,709
    * - half rate
      - ``half_rate``
      - one 16-frame tile, a window every 320 cycles
      - 4,140.5 to 9,401.5 (5,261) of 11,608.9
-     - 100% of 234,701
+     - 100% of 234,709
 
 Each macro is clocked through a clock gate that opens only in the cycles that
 access it, so a macro's power follows its accesses. Macro power is each
@@ -258,7 +259,7 @@ clock tree's buffers and clock gates, which are also given alone. Release
      - 38.36
      - 60.78
 
-The macros by master, release 1.0.1 against full-5:
+The macros by master, release 1.0.1 against full-6:
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +292,7 @@ measured three different runs of one design in one mode and at one corner,
 and divides the standard-cell figures. ``scripts/macro_power.py`` holds the
 macros' idle power to the specification's figures plus their leakage plus
 0.5 mW, so that a macro gate that never closes fails. All pass on run
-full-5:
+full-6:
 
 .. list-table::
    :header-rows: 1
@@ -305,22 +306,22 @@ full-5:
      - at most 15% of full load
      - 11.2% (2.54 of 22.69 mW)
      - passes
-     - full-5, ``scripts/power_ratios.py``
+     - full-6, ``scripts/power_ratios.py``
    * - half-rate standard-cell power
      - at most 60% of full load
      - 56.9% (12.90 of 22.69 mW)
      - passes
-     - full-5, ``scripts/power_ratios.py``
+     - full-6, ``scripts/power_ratios.py``
    * - macro power at idle
      - at most 13.16 mW (11.5 mW, leakage 1.16 mW, 0.5 mW)
      - 12.66 mW
      - passes
-     - full-5, ``scripts/macro_power.py``
+     - full-6, ``scripts/macro_power.py``
    * - flip-flops behind clock gates
      - at least 90%
      - 96.1% (8,934 of 9,300)
      - passes
-     - full-5, ``scripts/gating_share.py`` on the final netlist
+     - full-6, ``scripts/gating_share.py`` on the final netlist
 
 At idle the clock tree takes 1.93 of the 2.54 mW: the trunk, branch,
 ungated leaf and delay buffers above the gates run on every cycle, while the
@@ -350,7 +351,7 @@ The specification allows at most 350 ps of insertion delay and 80 ps of skew
 inside the block at every corner, so that you can balance clk with the ISP's
 other blocks. The figures below are the latest and the spread of the arrival
 at every clock sink, macro clock pins included, measured by
-``scripts/clock_tree.py`` on full-5's final database with the SPEF of each
+``scripts/clock_tree.py`` on full-6's final database with the SPEF of each
 corner. The clk tree reaches 9,224 sinks, 13 of them macro clock pins, and
 the pclk tree 89.
 
@@ -364,36 +365,36 @@ the pclk tree 89.
      - run
    * - clk
      - SS
-     - 310.6
-     - 46.3
-     - full-5
+     - 309.9
+     - 45.6
+     - full-6
    * - clk
      - TT
-     - 252.1
-     - 41.4
-     - full-5
+     - 251.5
+     - 40.8
+     - full-6
    * - clk
      - FF
-     - 222.4
-     - 43.5
-     - full-5
+     - 221.8
+     - 42.9
+     - full-6
    * - pclk
      - SS
      - 112.8
      - 29.0
-     - full-5
+     - full-6
    * - pclk
      - TT
      - 85.6
      - 22.5
-     - full-5
+     - full-6
    * - pclk
      - FF
      - 71.2
      - 19.1
-     - full-5
+     - full-6
 
-Every figure is within both limits on run full-5, with 39.4 ps of margin on
+Every figure is within both limits on run full-6, with 40.1 ps of margin on
 the insertion of clk at SS. The 13 macro clock pins are sinks like the
 registers, each behind its macro's gate. The SS and FF figures come from the sign-off
 run's own clock check, the TT figures from the same script run alone with
@@ -402,7 +403,7 @@ run's own clock check, the TT figures from the same script run alone with
 The tree is built so that little of it runs while the block idles: the clock
 gates stand near the top, each copied once for every region of up to 96 of
 its registers, and the leaf buffers and the balance delay hang below them.
-In the final netlist of full-5, only 4 trunk buffers, 48 branch buffers, 34
+In the final netlist of full-6, only 4 trunk buffers, 48 branch buffers, 34
 buffers of ungated leaves and 57 delay cells run on every cycle. The macros'
 clocks hang below their gates, where release 1.0.1 had 9 free-running macro
 clock buffers.
@@ -415,7 +416,7 @@ registers, not from the clock pin. The SDC names a register near that mean as
 the reference pin of every input and output delay. When your registers at an
 interface are clocked at the block's mean arrival, the budget below is the
 time that your side may use, and the block takes the rest of the period. The
-sign-off run of full-5 measured these mean arrivals (full-4: 260.7, 207.0 and
+sign-off run of full-6 measured these mean arrivals (full-4: 260.7, 207.0 and
 179.6 ps for clk):
 
 .. list-table::
@@ -430,12 +431,12 @@ sign-off run of full-5 measured these mean arrivals (full-4: 260.7, 207.0 and
      - 263.1
      - 209.2
      - 181.5
-     - full-5 sign-off
+     - full-6 sign-off
    * - pclk
      - 98.8
      - 75.2
      - 62.8
-     - full-5 sign-off
+     - full-6 sign-off
 
 The budgets are equal in both modes, apart from the scan ports. Every input
 is driven by BUFx2_ASAP7_75t_R in the SDC, clocks and resets included.
@@ -567,7 +568,7 @@ are stitched by placement and, once the clock tree stands, stitched again in
 the order of each flip-flop's leaf driver, so that the flip-flops of one leaf
 follow each other. ASAP7's scan flip-flop has only an inverted output, so
 every stage inverts. The inversion below is that of the whole chain, from
-scan_in to scan_out. The chains of run full-5, as listed in
+scan_in to scan_out. The chains of run full-6, as listed in
 ``build/flow/reports/scan_chains.txt``, are:
 
 .. list-table::
@@ -651,7 +652,7 @@ chain file and compares what comes out. Run it on the final netlist with:
 
    python3 scripts/scan_shift.py build/flow/6_final.v build/flow/reports/scan_chains.txt
 
-In the sign-off run of full-5 all nine chains of the final netlist shifted
+In the sign-off run of full-6 all nine chains of the final netlist shifted
 3,488 cycles without error:
 
 .. code-block:: text

@@ -6,7 +6,9 @@ Release 1.1 (release build pending)
 
 Release 1.1 puts each of the nine SRAM macros behind a clock gate of its own,
 so that a macro's clock pins toggle only in the cycles that access it. The
-development build of this change is run full-5 (runs/full-5.rst). The release
+development builds of this change are runs full-5 and full-6
+(runs/full-5.rst, runs/full-6.rst); full-6 repeats full-5's ECO with a slew
+margin of 5% and is the layout of the committed views. The release
 build of ``make signoff`` from an empty build folder, and the release run
 after it, have not been run yet, so 1.1 is not released and release 1.0.1
 stays the release to integrate.
@@ -38,6 +40,9 @@ and its cases are those of release 1.0.1.
    * - test enable
      - the clock gates' test enables have a buffer tree of their own from the
        gates' places
+   * - ECO
+     - slew and capacitance repaired to 5% under each limit, so that no pin
+       ends within a few picoseconds of the kit's 320 ps
    * - checks
      - ``scripts/macro_power.py`` holds the macros' idle power to the
        specification's figures, their leakage and 0.5 mW, in ``make

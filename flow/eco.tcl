@@ -131,15 +131,16 @@ set_false_path -hold -from $test_ports
 slack_summary before
 
 # Repair slew and capacitance on the routed wires
-# The copies of the clock gates joined the test-enable nets after placement, and on the extracted wires a few of
-# those nets pass the slew limit at SS. With the test ports free the resizer buffers them too.
+# On the extracted wires a few nets pass the slew limit at SS, and others come within a picosecond of it. With
+# the test ports free the resizer buffers the nets of scan_en and test_mode too. Every pin is repaired to 5%
+# under its limit (304 ps against the kit's 320 ps), so that the routes of the new cells cannot push a pin over.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations before"
-repair_design
+repair_design -slew_margin 5
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after"
 
 # Repair hold at every corner

@@ -246,3 +246,15 @@ is the standard-cell area of the placed design, without taps and macros.
      - 68,063
      - 9,431
      - full-5.rst
+   * - full-6
+     - full-5's stages to detailed routing, then the ECO with a 5% slew margin and sign-off, at 8 threads
+     - GDS and full sign-off (SIGNOFF PASS, every own check passes, figures
+       recorded); the development build of release 1.1
+     - +31.1
+     - 0.0
+     - +9.6
+     - 0
+     - 0 router, 0 deck
+     - 68,067
+     - 9,431
+     - full-6.rst

@@ -302,7 +302,8 @@ of net2640, which the placement stage's repair gave a BUFx5 (place2641) and
 which the later repairs left alone because it was under the limit. In
 release 1.0.1 the same net was below the test-enable pins' 317.5 ps. The
 repairs of every stage work to the limit itself, so the placement of this
-run left one net within 0.1 ps of it. The sign-off check passes.
+run left one net within 0.1 ps of it. The sign-off check passes. Run full-6
+(runs/full-6.rst) repeats the ECO with a slew margin of 5% for it.
 
 Before and after
 ----------------
