@@ -47,7 +47,7 @@ doc/release.rst gives each release's content, views and known limitations.
 The figures are from run full-6 (runs/full-6.rst), the development build of
 release 1.1: full-5's stages to detailed routing (RTL of commit 99069ca,
 flow of commit e97f9d9, runs/full-5.rst), then the ECO with its slew margin
-and the sign-off. Release 1.0.1's figures stand beside the power targets of
+(flow/eco.tcl of commit e980dd2) and the sign-off. Release 1.0.1's figures stand beside the power targets of
 this release.
 
 | target | specification | measured | run |
