@@ -16,8 +16,10 @@ stays the release to integrate.
 What changes for integration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No port, pin place, outline, macro place or mode changes, and the SDC of both
-modes is that of release 1.0.1. The netlist, the LEF's contents inside the
+No port, pin place, outline, macro place or mode changes, and the project's
+constraints of both modes are those of release 1.0.1. The SDC views name
+another register as the reference of the port budgets, since the layout is
+new. The netlist, the LEF's contents inside the
 outline, the Liberty timing models at SS, TT and FF and the SPEF are new, and
 the power figures fall (see :doc:`integration`, Power). In the shift mode
 scan_en opens every macro gate, so every macro sees every shift clock, as
