@@ -167,7 +167,7 @@ concern parts of release 1.0 that the change builds on.
      - the wrapper assertions in every bench run, seen to fail on a register
        file whose gate took only wen (or only ren); the idle power check in
        ``make signoff``, which fails on release 1.0.1's idle report (47.64 mW
-       against 13.16 mW) and passes on runs full-5 and full-6 (12.66 mW)
+       against 13.16 mW) and passes on runs full-5, full-6 and release-1.1 (12.66 mW)
    * - DR-16
      - The interface and the integration notes said that a fetcher that was
        not reset loses only the window it was sending. A clk reset at beat 70

@@ -11,9 +11,10 @@ build of release 1.1, in which every SRAM macro has a clock gate of its own
 (:doc:`release`). Full-6 is run full-5's layout to detailed routing with
 the ECO run again with a slew margin. The sign-off command passes on it (``SIGNOFF PASS``, 29
 checks passed), and so do the project's own checks, the idle and half-rate
-power ratios and the idle macro-power check among them. Release 1.1 has not
-been built yet; the views of release 1.0.1 (run full-4) are in its commit,
-58234e8. Each figure below names the run it comes from.
+power ratios and the idle macro-power check among them. Release 1.1 (commit
+6d38cbe, run release-1.1) was built from an empty build folder and gives the
+same views and figures as full-6; the views of release 1.0.1 (run full-4)
+are in its commit, 58234e8. Each figure below names the run it comes from.
 
 Views
 -----

@@ -1,17 +1,17 @@
 Releases
 ========
 
-Release 1.1 (release build pending)
------------------------------------
+Release 1.1
+-----------
 
 Release 1.1 puts each of the nine SRAM macros behind a clock gate of its own,
 so that a macro's clock pins toggle only in the cycles that access it. The
 development builds of this change are runs full-5 and full-6
 (runs/full-5.rst, runs/full-6.rst); full-6 repeats full-5's ECO with a slew
-margin of 5% and is the layout of the committed views. The release
-build of ``make signoff`` from an empty build folder, and the release run
-after it, have not been run yet, so 1.1 is not released and release 1.0.1
-stays the release to integrate.
+margin of 5% and is the layout of the committed views. Release 1.1 is
+commit 6d38cbe: ``make signoff`` from an empty build folder and the release
+run after it gave SIGNOFF PASS on 2026-12-22 (runs/release-1.1.rst), with
+every figure equal to full-6's.
 
 What changes for integration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -258,3 +258,14 @@ is the standard-cell area of the placed design, without taps and macros.
      - 68,067
      - 9,431
      - full-6.rst
+   * - release-1.1
+     - 6d38cbe, from an empty build folder at 8 threads
+     - GDS and full sign-off (SIGNOFF PASS, release run SIGNOFF PASS, every own check passes, figures equal runs/signoff.csv); release 1.1
+     - +31.1
+     - 0.0
+     - +9.6
+     - 0
+     - 0 router, 0 deck
+     - 68,067
+     - 9,431
+     - release-1.1.rst

@@ -11,26 +11,16 @@ SS corner, with nine SRAM macros.
 
 ![Routed block, run full-6](runs/full-6-layout-small.png)
 
-**Release 1.0.1** is commit 58234e8, signed off from an empty build folder
-(run release-1.0.1, runs/release-1.0.1.rst), and it stays the release to
-integrate until release 1.1 has been built.
-
-**Release 1.1 (in progress)** puts each of the nine SRAM macros behind a clock
-gate of its own, enabled by the macro's access, so that the idle power falls
-from 50.41 mW to 15.20 mW at TT. Its development build, run full-5
-(runs/full-5.rst), was built from an empty build folder at the Makefile's 8
-threads with the RTL of commit 99069ca and the flow of commit e97f9d9, and
-passed sign-off with one pin 0.1 ps under the kit's slew limit. Run full-6
-(runs/full-6.rst) took full-5's stages to detailed routing and repeated the
-ECO with a 5% slew margin, the final stages and the sign-off. `make signoff`
-on full-6 gives SIGNOFF PASS (29 checks pass; frozen, antenna, levels,
-faults and record have nothing to judge), and every one of the project's own
-checks passes, the new idle macro-power check among them. Its figures are in
-runs/signoff.csv and in the table below. The release build of 1.1 (`make
-signoff` from an empty build folder on the release commit, then `signoff run
-signoff/dianthus.toml --release`) has not been run yet. The placed size stays
-open in signoff/pending (68,067 cells against the architecture's estimate of
-about 50,000).
+**Release 1.1** is commit 6d38cbe, signed off from an empty build folder
+on 2026-12-22 (run release-1.1, runs/release-1.1.rst): `make signoff` gives
+SIGNOFF PASS (30 checks pass; frozen, antenna, levels and faults have
+nothing to judge) with every own check passing, and the release run gives
+SIGNOFF PASS. It puts each of the nine SRAM macros behind a clock gate of
+its own, so the idle power falls from 50.41 mW to 15.20 mW at TT. Its
+figures equal those of its development build, run full-6 (runs/full-6.rst),
+and runs/signoff.csv. Release 1.0.1 (commit 58234e8) stays buildable from
+its own commit. The placed size stays open in signoff/pending (68,067 cells
+against the architecture's estimate of about 50,000).
 
 ## Releases
 
@@ -38,50 +28,49 @@ about 50,000).
 |---|---|---|---|---|
 | 1.0 | efb7396 (stage inputs of 4bed0ab) | 2026-12-21, run full-4, on a build folder that held full-4's stages | first release: the tree with its balance delay below the gates, both power ratios met | placed size; two mutant survivors; thin slew and hold margins |
 | 1.0.1 | 58234e8 | 2026-12-21, run release-1.0.1, from an empty build folder | bench cases for DR-14 (closes right behind an accepted frame) and DR-16 (clk reset with the fetcher not reset); interface and integration notes on that reset; review rows DR-14 to DR-17; GDS, views and pictures rebuilt by content; final reports of gate clock-pin slew and worst paths; RTL and layout unchanged | as 1.0; DR-15 waits for release 1.1 |
-| 1.1 | not yet released | development builds 2026-12-22, runs full-5 and full-6; release build not run | a clock gate for each SRAM macro with wrapper assertions (DR-15), the macro gates as taps of the tree, a test-enable tree, the idle macro-power check, a 5% slew margin in the ECO, new views and power figures | release build and release run; placed size; two mutant survivors |
+| 1.1 | 6d38cbe | 2026-12-22, run release-1.1, from an empty build folder (development builds full-5 and full-6) | a clock gate for each SRAM macro with wrapper assertions (DR-15), the macro gates as taps of the tree, a test-enable tree, the idle macro-power check, a 5% slew margin in the ECO, new views and power figures | placed size; two mutant survivors; thin register clock-pin slew (54.5 ps at TT) and hold (+9.6 ps at FF) margins |
 
 doc/release.rst gives each release's content, views and known limitations.
 
 ## Targets and results
 
-The figures are from run full-6 (runs/full-6.rst), the development build of
-release 1.1: full-5's stages to detailed routing (RTL of commit 99069ca,
-flow of commit e97f9d9, runs/full-5.rst), then the ECO with its slew margin
-(flow/eco.tcl of commit e980dd2) and the sign-off. Release 1.0.1's figures stand beside the power targets of
-this release.
+The figures are from run release-1.1 (runs/release-1.1.rst), the release
+build of 1.1 on commit 6d38cbe, and equal those of its development build
+full-6 (runs/full-6.rst). Release 1.0.1's figures stand beside the power
+targets of this release.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| function | bit-exact against the model | 12 of 12 bench runs pass on the RTL with the wrapper assertions; gate-level bench passes on the synthesized and final netlists | full-6 sign-off, `bench`, `gatesim` |
-| throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles); 160 at SAD_LANES = 5 and 10 on the RTL | full-6 sign-off, `bench`; `make bench-lanes` in the CI runs of commits e97f9d9 and 319472b |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors change no port (tb/README.rst) | full-6 sign-off, `mutants` |
-| coverage | 90% of lines and branches | 100% lines, 98.5% branches | full-6 sign-off, `coverage` |
-| equivalence | final netlist equal to the synthesized one | passes (scan_en = 0) | full-6 sign-off, `equiv` |
-| setup | no violation, every mode and corner | passes, worst +31.1 ps at SS | full-6 sign-off, `slack` |
-| hold | no violation, every mode and corner | passes, worst +9.6 ps at FF | full-6 sign-off, `slack` |
-| clock insertion and skew | at most 350 ps and 80 ps, every sink, every corner | clk 309.9 ps and 45.6 ps at SS, 251.5 and 40.8 at TT, 221.8 and 42.9 at FF (13 macro clock pins included); pclk 112.8 and 29.0 ps at SS | full-6, scripts/clock_tree.py on the final database |
-| clock-pin slew | at most 60 ps at TT | 54.5 ps at the worst register clock pin; 39.1 ps at the worst clock-gate clock pin | full-6 sign-off, `clocks`; `build/flow/reports/6_final_func_gate_slew_tt.txt` |
-| test-enable slew | at most 250 ps at SS at every clock gate (release 1.1) | 70.8 ps at the worst of 335 gates (317.5 ps in release 1.0.1) | full-6, `build/flow/reports/6_final_func_enable_ss.txt` |
-| macro gate enables | on time at the gate's clock pin at SS | worst slack +255.0 ps (u_window_store1), none from a register a cycle ahead | full-6, `build/flow/reports/6_final_func_macro_ss.txt` |
-| ports | a buffer at every port | passes | full-6 sign-off, `electrical` |
-| slew and capacitance | within the kit's limits | passes; worst slew 303.4 ps at SS against 320 (u_matcher.c14903/B), after the ECO's repair to 5% under each limit | full-6 sign-off, `electrical` |
-| routing and DRC | no marker | none | full-6 sign-off, `routing`, `drc` |
-| LVS, grid, IR drop | clean, static drop at most 2% | pass, drop 1.59% | full-6 sign-off, `lvs`, `grid`, `ir` |
-| crossings | every crossing with its scheme | 9 of 9 | full-6 sign-off, `crossings` |
-| utilization | 54% at the floorplan | 53.8% of a 178.74 um square core | full-6, scripts/utilization.py |
-| outline | 32,800 to 34,000 um2, width to height 0.97 to 1.03 | 183.06 um square, 33,511 um2 | full-6 sign-off, `goals` |
-| placed size | about 50,000 cells | 68,067 cells in the final layout, 1,624 of them hold cells | full-6 sign-off, `placement` and scripts/slvt_share.py |
-| planned size | estimated at about 50,000 placed cells, corrected to about 63,000 at synthesis (SAD_LANES = 3) | 63,043 cells at synthesis, 68,067 placed | full-6, synthesis cells by unit |
-| hold cells | 5,000 to 7,000 | 1,624 (1,260 at the tree, 275 at global route, 89 in the ECO) | full-6, stage logs |
-| scan | 8 clk chains and 1 pclk chain, balanced, by placement | 8 of 1,151 to 1,152 and 1 of 89, restitched by leaf after the tree | full-6, the chain file of the tree stage and scripts/scan_shift.py on the final netlist |
-| SLVT share | at most 28% of cells | 14.3% in the final layout | full-6, scripts/slvt_share.py |
-| flip-flops behind clock gates | at least 90% | 96.1% (8,934 of 9,300) | full-6, scripts/gating_share.py on the final netlist |
-| unknown control outputs after reset | none | none (Icarus) | full-6, scripts/four_state_sim.py |
-| scan shift | a pattern through every chain of the final netlist | all 9 chains, 3,488 cycles | full-6, scripts/scan_shift.py |
-| idle and half-rate standard-cell power | at most 15% and 60% of full load | idle 11.2%, half rate 56.8% (2.54, 12.90 and 22.69 mW at TT) | full-6, scripts/power_ratios.py |
-| power with the macros at TT (release 1.1) | idle at most 17 mW, half rate at most 45 mW, full load below 70.58 mW | idle 15.20, half rate 38.36, full load 60.00 mW (release 1.0.1: 50.41, 60.78, 70.58) | full-6, sign-off `power` and the idle and half-rate power checks |
-| macro power at idle | at most the specification's 11.5 mW, the macros' leakage (1.16 mW) and 0.5 mW | 12.66 mW (47.64 mW in release 1.0.1) | full-6, scripts/macro_power.py |
-| sign-off | SIGNOFF PASS | `make signoff`: SIGNOFF PASS, 29 checks pass and five have nothing to judge, every own check passes; the release run is not yet run | full-6, `make signoff` |
+| function | bit-exact against the model | 12 of 12 bench runs pass on the RTL with the wrapper assertions; gate-level bench passes on the synthesized and final netlists | release-1.1 sign-off, `bench`, `gatesim` |
+| throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles); 160 at SAD_LANES = 5 and 10 on the RTL | release-1.1 sign-off, `bench`; `make bench-lanes` in the CI runs of commits e97f9d9 and 319472b |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors change no port (tb/README.rst) | release-1.1 sign-off, `mutants` |
+| coverage | 90% of lines and branches | 100% lines, 98.5% branches | release-1.1 sign-off, `coverage` |
+| equivalence | final netlist equal to the synthesized one | passes (scan_en = 0) | release-1.1 sign-off, `equiv` |
+| setup | no violation, every mode and corner | passes, worst +31.1 ps at SS | release-1.1 sign-off, `slack` |
+| hold | no violation, every mode and corner | passes, worst +9.6 ps at FF | release-1.1 sign-off, `slack` |
+| clock insertion and skew | at most 350 ps and 80 ps, every sink, every corner | clk 309.9 ps and 45.6 ps at SS, 251.5 and 40.8 at TT, 221.8 and 42.9 at FF (13 macro clock pins included); pclk 112.8 and 29.0 ps at SS | release-1.1, scripts/clock_tree.py on the final database |
+| clock-pin slew | at most 60 ps at TT | 54.5 ps at the worst register clock pin; 39.1 ps at the worst clock-gate clock pin | release-1.1 sign-off, `clocks`; `build/flow/reports/6_final_func_gate_slew_tt.txt` |
+| test-enable slew | at most 250 ps at SS at every clock gate (release 1.1) | 70.8 ps at the worst of 335 gates (317.5 ps in release 1.0.1) | release-1.1, `build/flow/reports/6_final_func_enable_ss.txt` |
+| macro gate enables | on time at the gate's clock pin at SS | worst slack +255.0 ps (u_window_store1), none from a register a cycle ahead | release-1.1, `build/flow/reports/6_final_func_macro_ss.txt` |
+| ports | a buffer at every port | passes | release-1.1 sign-off, `electrical` |
+| slew and capacitance | within the kit's limits | passes; worst slew 303.4 ps at SS against 320 (u_matcher.c14903/B), after the ECO's repair to 5% under each limit | release-1.1 sign-off, `electrical` |
+| routing and DRC | no marker | none | release-1.1 sign-off, `routing`, `drc` |
+| LVS, grid, IR drop | clean, static drop at most 2% | pass, drop 1.59% | release-1.1 sign-off, `lvs`, `grid`, `ir` |
+| crossings | every crossing with its scheme | 9 of 9 | release-1.1 sign-off, `crossings` |
+| utilization | 54% at the floorplan | 53.8% of a 178.74 um square core | release-1.1, scripts/utilization.py |
+| outline | 32,800 to 34,000 um2, width to height 0.97 to 1.03 | 183.06 um square, 33,511 um2 | release-1.1 sign-off, `goals` |
+| placed size | about 50,000 cells | 68,067 cells in the final layout, 1,624 of them hold cells | release-1.1 sign-off, `placement` and scripts/slvt_share.py |
+| planned size | estimated at about 50,000 placed cells, corrected to about 63,000 at synthesis (SAD_LANES = 3) | 63,043 cells at synthesis, 68,067 placed | release-1.1, synthesis cells by unit |
+| hold cells | 5,000 to 7,000 | 1,624 (1,260 at the tree, 275 at global route, 89 in the ECO) | release-1.1, stage logs |
+| scan | 8 clk chains and 1 pclk chain, balanced, by placement | 8 of 1,151 to 1,152 and 1 of 89, restitched by leaf after the tree | release-1.1, the chain file of the tree stage and scripts/scan_shift.py on the final netlist |
+| SLVT share | at most 28% of cells | 14.3% in the final layout | release-1.1, scripts/slvt_share.py |
+| flip-flops behind clock gates | at least 90% | 96.1% (8,934 of 9,300) | release-1.1, scripts/gating_share.py on the final netlist |
+| unknown control outputs after reset | none | none (Icarus) | release-1.1, scripts/four_state_sim.py |
+| scan shift | a pattern through every chain of the final netlist | all 9 chains, 3,488 cycles | release-1.1, scripts/scan_shift.py |
+| idle and half-rate standard-cell power | at most 15% and 60% of full load | idle 11.2%, half rate 56.8% (2.54, 12.90 and 22.69 mW at TT) | release-1.1, scripts/power_ratios.py |
+| power with the macros at TT (release 1.1) | idle at most 17 mW, half rate at most 45 mW, full load below 70.58 mW | idle 15.20, half rate 38.36, full load 60.00 mW (release 1.0.1: 50.41, 60.78, 70.58) | release-1.1, sign-off `power` and the idle and half-rate power checks |
+| macro power at idle | at most the specification's 11.5 mW, the macros' leakage (1.16 mW) and 0.5 mW | 12.66 mW (47.64 mW in release 1.0.1) | release-1.1, scripts/macro_power.py |
+| sign-off | SIGNOFF PASS | `make signoff`: SIGNOFF PASS, 30 checks pass and four have nothing to judge, every own check passes; release run SIGNOFF PASS | release-1.1, `make signoff` and `signoff run --release` |
 
 The power figures by load and macro master, with the activity behind each,
 are in doc/integration.rst, section Power.
@@ -99,9 +88,7 @@ hold it there.
 
 ## Open items
 
-- Release 1.1 is not yet built: `make signoff` from an empty build folder on
-  its release commit and the release run are still to run.
-- The placed size is 68,063 cells against about 50,000. Every lane count
+- The placed size is 68,067 cells against about 50,000. Every lane count
   is above 50,000 at synthesis, so SAD_LANES is 3, the nearest; the
   specification's plan is now corrected to the measured units.
 - Two mutants survive in the draw and stay as listed misses, since no input
@@ -120,7 +107,7 @@ hold it there.
 - The kit's SRAM views are typical only and their power is what Liberty and
   the specification state, so every timing, power and IR-drop figure that
   involves a macro is an estimate.
-- Thin margins on full-6: the worst register clock pin 54.5 ps at TT
+- Thin margins on release-1.1 (as full-6): the worst register clock pin 54.5 ps at TT
   against 60 ps, and hold +9.6 ps at FF (+9.9 ps in release 1.0.1; the ECO
   repairs hold to 10 ps, and its reroute takes 0.4 ps of that). Full-5 had
   left a data pin at 319.9 ps of slew at SS against the kit's 320 ps; the
