@@ -65,6 +65,12 @@ $(NETLIST): $(STAMP_DIR)/synth
 	@$(call run_stage,1_synth,RTL_FILES="$(RTL_FILES)" $(YOSYS) -c flow/synth.tcl)
 	@$(PYTHON) flow/synth_report.py
 
+# Cells by unit, sub-block and class
+.PHONY: area-units
+area-units: $(REPORT_DIR)/1_synth_area_units.txt
+$(REPORT_DIR)/1_synth_area_units.txt: $(NETLIST) flow/area_units.py
+	@$(PYTHON) flow/area_units.py $(NETLIST) --platform $(PLATFORM_DIR) --out $@ | tail -n 12
+
 # Floorplan, scan swap and power grid
 FLOORPLAN_INPUTS = $(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl \
 	flow/pdn.tcl flow/checks.tcl
