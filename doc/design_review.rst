@@ -6,7 +6,10 @@ severity, the fix taken into the specification, and the test or run that
 covers it. Findings R-12 and R-13 came up later, when the framing rules and
 the handshake were written down in full. Findings DR-14 to DR-17 came from the
 review of the macro clock change planned for release 1.1, and three of them
-concern parts of release 1.0 that the change builds on.
+concern parts of release 1.0 that the change builds on. Findings DR-18 to
+DR-21 came from the review of the architecture's area recovery for release
+2.0, and the rows from DR-22 on from the review of the specification's area
+plan.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +196,51 @@ concern parts of release 1.0 that the change builds on.
        check fails on the bad
        layout of ``make check-floorplan-fails``, which moves the luma store
        5 um from the edge
+   * - DR-18
+     - The area plan of release 2.0 proposed cutting the matcher's operand
+       selects at three lanes, so that every lane of a sub-cycle shares one
+       reference row or keeps a fixed dx. A full window row then takes ten
+       sub-cycles instead of nine, row 19 finishes about cycle 21 of slot
+       k+1 instead of 7, and the last window-store read falls at about cycle
+       162, after window k+2 starts writing that buffer at cycle 160.
+     - high
+     - A full row keeps ceil(25/SAD_LANES) sub-cycles. At three lanes the
+       sub-cycles cover overlapping dx sets such as {-2,-1}, {-1,0,1} and
+       {1,2}, so the selects stay (the specification, sections Slot schedule
+       and Planned size).
+     - the locked workload and one-frame runs at 160 cycles a window on the
+       RTL and the synthesized netlist; the schedule table of the
+       specification
+   * - DR-19
+     - A bit-serial normalizer adds about 15 cycles before Wt and moves the
+       last window-store read to about cycle 163.
+     - high
+     - The 12 cycles between the last read (about cycle 148) and cycle 160 are
+       one budget for every change from the final SADs to the first read, and
+       the specification gives the cycle of each step. A product over four
+       steps, or the tile-weight lookup on the robustness hardware while it
+       is idle, fits.
+     - the locked workload at 160 cycles a window; the schedule table of the
+       specification
+   * - DR-20
+     - A drain queue cut to the handshake's two beats carries at most 112
+       beats a slot of one-frame tiles against 128, because the frame 0 pass
+       frees the bank read ports only in blocks of eight cycles, so the
+       interval rises to about 176 cycles.
+     - medium
+     - The queue keeps at least twelve beats (DR-7), and the two-beat
+       candidate is withdrawn.
+     - the locked single and single_bp runs at 160 cycles a window
+   * - DR-21
+     - SLVT cells and ungated flip-flops stay while other logic goes, so their
+       shares rise. Release 1.1 has 14.3% SLVT and 366 ungated flip-flops of
+       9,300, about 17.7% and 96% at 55,000 cells.
+     - low
+     - Both shares are counted after each accepted change and on every
+       placed run.
+     - the synthesis report's SLVT share and scripts/gating_share.py on each
+       synthesized netlist of the plan; scripts/slvt_share.py on each placed
+       run
 
 Checked and found sound by the review: the widths of S, N, SAD and the pair
 weight; the pair-to-entry and bank mapping and the eight-cycle reuse against a

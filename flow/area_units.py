@@ -225,7 +225,8 @@ KINDS = ["flip-flops", "clock gates", "logic", "inverters", "buffers", "hold buf
 
 def format_report(netlist, table, classes, unit_classes, total):
     lines = [f"cells of {netlist} by unit and sub-block (logic shared among the sub-blocks it feeds)", ""]
-    header = f"{'unit':<11}{'sub-block':<44}{'cells':>8}" + "".join(f"{k.split()[0][:7]:>9}" for k in KINDS[:6])
+    short = ["flops", "gates", "logic", "inverters", "buffers", "hold"]
+    header = f"{'unit':<11}{'sub-block':<44}{'cells':>8}" + "".join(f"{label:>10}" for label in short)
     units = collections.defaultdict(list)
     for (unit, label), counts in table.items():
         units[unit].append((label, counts))
@@ -233,10 +234,10 @@ def format_report(netlist, table, classes, unit_classes, total):
     lines.append(header)
     for unit in sorted(units, key=lambda key: -unit_total[key]):
         for label, counts in sorted(units[unit], key=lambda row: -sum(row[1].values())):
-            lines.append(f"{unit:<11}{label[:43]:<44}{sum(counts.values()):>8.0f}"
-                         + "".join(f"{counts[k]:>9.0f}" for k in KINDS[:6]))
-        lines.append(f"{unit:<11}{'(unit total)':<44}{unit_total[unit]:>8.0f}"
-                     + "".join(f"{unit_classes[unit][k]:>9}" for k in KINDS[:6]))
+            lines.append(f"{unit[:10]:<11}{label[:43]:<44}{sum(counts.values()):>8.0f}"
+                         + "".join(f"{counts[k]:>10.0f}" for k in KINDS[:6]))
+        lines.append(f"{unit[:10]:<11}{'(unit total)':<44}{unit_total[unit]:>8.0f}"
+                     + "".join(f"{unit_classes[unit][k]:>10}" for k in KINDS[:6]))
         lines.append("")
     lines.append("cells by class")
     for kind in KINDS:
