@@ -33,6 +33,17 @@ is the standard-cell area of the placed design, without taps and macros.
      - 62,848 to 67,538
      - 8,055 to 8,753
      - sizing.rst
+   * - area-1
+     - 6d38cbe
+     - synthesis to final, release 1.1 rebuilt for measurement
+     -
+     -
+     -
+     -
+     -
+     - 63,043 at synthesis, 68,067 final
+     - 8,074 at synthesis
+     - area-1.rst
    * - place-1
      - uncommitted flow, RTL b2ca287
      - placement, full effort
