@@ -248,6 +248,7 @@ module matcher #(
   logic [191:0]     lane_ref [LANES];
   logic [LANES-1:0] lane_sum_valid;
   logic [15:0]      lane_sum [LANES];
+  logic [LANES-1:0] lane_sum_carry;
 
   // SAD accumulators
   logic [19:0] sad [25];
@@ -652,7 +653,8 @@ module matcher #(
       .luma_operand (lane_luma[i]),
       .ref_operand  (lane_ref[i]),
       .sum_valid    (lane_sum_valid[i]),
-      .sum          (lane_sum[i])
+      .sum          (lane_sum[i]),
+      .sum_carry    (lane_sum_carry[i])
     );
   end
 
@@ -720,9 +722,13 @@ module matcher #(
     );
 
     logic [19:0] value;
+    logic [19:0] addend;
+
+    // Add the lane's last sign bit as the carry-in
+    assign addend = sad_load[d] ? 20'd0 : value;
 
     always_ff @(posedge sad_clk[d]) begin
-      value <= sad_load[d] ? 20'(lane_sum[LANE]) : value + 20'(lane_sum[LANE]);
+      value <= 20'(({1'b0, addend, 1'b1} + {1'b0, 20'(lane_sum[LANE]), lane_sum_carry[LANE]}) >> 1);
     end
 
     assign sad[d] = value;
