@@ -253,8 +253,9 @@ module matcher #(
   // SAD accumulators
   logic [19:0] sad [25];
   logic [24:0] sad_update;
-  logic [24:0] sad_load;
   logic [24:0] sad_clk;
+  logic [19:0] sad_previous [LANES];
+  logic [19:0] sad_next [LANES];
 
   // Fold requests
   logic       fold_request;
@@ -703,15 +704,32 @@ module matcher #(
     assign stage_fold_select[s] = fold_select_value;
   end
 
-  // SAD accumulators. The first update of a window (r = 0) loads instead of
-  // adding, so a window cut short leaves nothing behind.
+  // SAD adders, one a lane. A lane adds its sum to the one SAD register that
+  // its chunk feeds, or to zero on the first update of a window (r = 0), so a
+  // window cut short leaves nothing behind.
+  for (genvar i = 0; i < LANES; i++) begin : g_sad_adder
+    always_comb begin
+      sad_previous[i] = '0;
+      for (int d = 0; d < 25; d++) begin
+        if ((5 * (4 - d / 5) + d % 5) % LANES == i
+            && stage_chunk[4] == 4'((5 * (4 - d / 5) + d % 5) / LANES)
+            && !stage_load_select[4][d / 5]) begin
+          sad_previous[i] = sad[d];
+        end
+      end
+    end
+
+    // Add the lane's last sign bit as the carry-in
+    assign sad_next[i] = 20'(({1'b0, sad_previous[i], 1'b1} + {1'b0, 20'(lane_sum[i]), lane_sum_carry[i]}) >> 1);
+  end
+
+  // SAD registers
   for (genvar d = 0; d < 25; d++) begin : g_sad
     localparam int POSITION = 5 * (4 - d / 5) + d % 5;
     localparam int LANE     = POSITION % LANES;
     localparam int CHUNK    = POSITION / LANES;
 
     assign sad_update[d] = lane_sum_valid[LANE] && stage_chunk[4] == 4'(CHUNK);
-    assign sad_load[d]   = stage_load_select[4][d / 5];
 
     clock_gate u_sad_gate (
       .clk     (clk),
@@ -722,13 +740,9 @@ module matcher #(
     );
 
     logic [19:0] value;
-    logic [19:0] addend;
-
-    // Add the lane's last sign bit as the carry-in
-    assign addend = sad_load[d] ? 20'd0 : value;
 
     always_ff @(posedge sad_clk[d]) begin
-      value <= 20'(({1'b0, addend, 1'b1} + {1'b0, 20'(lane_sum[LANE]), lane_sum_carry[LANE]}) >> 1);
+      value <= sad_next[LANE];
     end
 
     assign sad[d] = value;
