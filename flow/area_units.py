@@ -17,14 +17,13 @@ from netlist_reader import NetlistError, read_netlist  # noqa: E402
 SUB_BLOCKS = [
     # Matcher
     (r"u_matcher\.g_lane\[\d+\]\.u_lane\.(luma_sample|ref_sample|u_operand_gate|operand_valid)", "lane operands and their selects"),
-    (r"u_matcher\.g_lane\[\d+\]\.g_select\.", "lane operands and their selects"),
+    (r"u_matcher\.g_lane\[\d+\]\.(g_select\.|slot_select)", "lane operands and their selects"),
     (r"u_matcher\.g_lane\[\d+\]\.u_lane\.(difference|u_difference_gate)", "lane absolute differences"),
     (r"u_matcher\.g_lane\[\d+\]\.u_lane\.(partial|u_partial_gate)", "lane quarter sums"),
     (r"u_matcher\.g_lane\[\d+\]\.u_lane\.(sum|u_sum_gate)", "lane sums"),
     (r"u_matcher\.g_sad\[\d+\]\.", "SAD registers and their adders"),
     (r"u_matcher\.u_search\.", "best-displacement search"),
     (r"u_matcher\.u_ref_row_bank\.g_slot", "reference row bank, five slots"),
-    (r"u_matcher\.u_ref_row_bank\.g_row", "reference row bank, broadcast rows"),
     (r"u_matcher\.(luma_next|luma_current|u_next_gate|u_current_gate)", "luma row buffers"),
     (r"u_matcher\.", "matcher control, queue and fetch"),
     # Weight unit

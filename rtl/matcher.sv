@@ -54,22 +54,6 @@ module matcher #(
     FINISH = 2'd3
   } state_t;
 
-  // Number of broadcast reference rows a chunk can need
-  function automatic int ref_rows_needed();
-    int most;
-    most = 1;
-    for (int m = 0; m < CHUNKS; m++) begin
-      for (int i = 0; i < LANES; i++) begin
-        if ((m * LANES + i) / 5 - (m * LANES) / 5 + 1 > most) begin
-          most = (m * LANES + i) / 5 - (m * LANES) / 5 + 1;
-        end
-      end
-    end
-    return most;
-  endfunction
-
-  localparam int REF_ROWS = ref_rows_needed();
-
   // Row geometry: valid positions and chunks of window row w
   function automatic int first_position_of(int w);
     return w < 4 ? 5 * (4 - w) : 0;
@@ -221,13 +205,12 @@ module matcher #(
   logic [5:0]   position [LANES];
   logic [LANES-1:0] item_valid;
   logic [2:0]   ref_offset [LANES];
-  logic [REF_ROWS-1:0] ref_used;
   logic [2:0]   base_slot;
   logic [2:0]   next_base_slot;
   logic [2:0]   first_slot;
   logic [2:0]   next_chunk_slot;
   logic [2:0]   next_row_slot;
-  logic [191:0] ref_row [REF_ROWS];
+  logic [191:0] slot_row [5];
 
   // Chunk control: broadcast, operand, difference, partial and sum stages
   logic             broadcast_clk;
@@ -565,29 +548,16 @@ module matcher #(
       item_valid[i] = issue && position[i] >= first_position(row) && position[i] <= last_position(row);
       ref_offset[i] = lane_offset(chunk, i);
     end
-
-    ref_used = '0;
-    for (int i = 0; i < LANES; i++) begin
-      for (int k = 0; k < REF_ROWS; k++) begin
-        if (item_valid[i] && ref_offset[i] == 3'(k)) begin
-          ref_used[k] = 1'b1;
-        end
-      end
-    end
   end
 
-  ref_row_bank #(
-    .ROWS (REF_ROWS)
-  ) u_ref_row_bank (
+  ref_row_bank u_ref_row_bank (
     .clk        (clk),
     .rst        (rst),
     .test_en    (test_en),
     .write      (ref_arrive),
     .write_slot (ref_arrive_slot),
     .write_data (rl_rdata),
-    .read_slot  (first_slot),
-    .read       (ref_used),
-    .row        (ref_row)
+    .slot_row   (slot_row)
   );
 
   // Broadcast stage
@@ -620,28 +590,36 @@ module matcher #(
   end
 
   // Lane operands
+  // A lane reads its reference row straight from the slots, in the cycle after
+  // the issue. A slot is written again at the end of the second cycle after the
+  // issue of the last chunk that uses it at the earliest, so the read is safe.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [4:0] slot_select;
+
+    always_ff @(posedge broadcast_clk) begin
+      slot_select <= 5'b1 << slot_add(first_slot, ref_offset[i]);
+    end
+
+    always_comb begin
+      lane_ref[i] = '0;
+      for (int s = 0; s < 5; s++) begin
+        lane_ref[i] = lane_ref[i] | (slot_row[s] & {192{slot_select[s]}});
+      end
+    end
+
     if (FIXED_DX) begin : g_fixed
       assign lane_luma[i] = luma_current[12 * (i % 5) +: 192];
-      assign lane_ref[i]  = ref_row[i / 5];
     end else begin : g_select
       logic [4:0] broadcast_dx;
-      logic [2:0] broadcast_offset;
 
       always_ff @(posedge broadcast_clk) begin
-        broadcast_dx     <= lane_dx(chunk, i);
-        broadcast_offset <= ref_offset[i];
+        broadcast_dx <= lane_dx(chunk, i);
       end
 
       always_comb begin
         lane_luma[i] = '0;
         for (int x = 0; x < 5; x++) begin
           lane_luma[i] = lane_luma[i] | (luma_current[12 * x +: 192] & {192{broadcast_dx[x]}});
-        end
-
-        lane_ref[i] = '0;
-        for (int k = 0; k < REF_ROWS; k++) begin
-          lane_ref[i] = lane_ref[i] | (ref_row[k] & {192{broadcast_offset == 3'(k)}});
         end
       end
     end
