@@ -54,22 +54,6 @@ module matcher #(
     FINISH = 2'd3
   } state_t;
 
-  // Number of broadcast reference rows a chunk can need
-  function automatic int ref_rows_needed();
-    int most;
-    most = 1;
-    for (int m = 0; m < CHUNKS; m++) begin
-      for (int i = 0; i < LANES; i++) begin
-        if ((m * LANES + i) / 5 - (m * LANES) / 5 + 1 > most) begin
-          most = (m * LANES + i) / 5 - (m * LANES) / 5 + 1;
-        end
-      end
-    end
-    return most;
-  endfunction
-
-  localparam int REF_ROWS = ref_rows_needed();
-
   // Row geometry: valid positions and chunks of window row w
   function automatic int first_position_of(int w);
     return w < 4 ? 5 * (4 - w) : 0;
@@ -221,13 +205,12 @@ module matcher #(
   logic [5:0]   position [LANES];
   logic [LANES-1:0] item_valid;
   logic [2:0]   ref_offset [LANES];
-  logic [REF_ROWS-1:0] ref_used;
   logic [2:0]   base_slot;
   logic [2:0]   next_base_slot;
   logic [2:0]   first_slot;
   logic [2:0]   next_chunk_slot;
   logic [2:0]   next_row_slot;
-  logic [191:0] ref_row [REF_ROWS];
+  logic [191:0] slot_row [5];
 
   // Chunk control: broadcast, operand, difference, partial and sum stages
   logic             broadcast_clk;
@@ -248,12 +231,14 @@ module matcher #(
   logic [191:0]     lane_ref [LANES];
   logic [LANES-1:0] lane_sum_valid;
   logic [15:0]      lane_sum [LANES];
+  logic [LANES-1:0] lane_sum_carry;
 
   // SAD accumulators
   logic [19:0] sad [25];
   logic [24:0] sad_update;
-  logic [24:0] sad_load;
   logic [24:0] sad_clk;
+  logic [19:0] sad_previous [LANES];
+  logic [19:0] sad_next [LANES];
 
   // Fold requests
   logic       fold_request;
@@ -563,29 +548,16 @@ module matcher #(
       item_valid[i] = issue && position[i] >= first_position(row) && position[i] <= last_position(row);
       ref_offset[i] = lane_offset(chunk, i);
     end
-
-    ref_used = '0;
-    for (int i = 0; i < LANES; i++) begin
-      for (int k = 0; k < REF_ROWS; k++) begin
-        if (item_valid[i] && ref_offset[i] == 3'(k)) begin
-          ref_used[k] = 1'b1;
-        end
-      end
-    end
   end
 
-  ref_row_bank #(
-    .ROWS (REF_ROWS)
-  ) u_ref_row_bank (
+  ref_row_bank u_ref_row_bank (
     .clk        (clk),
     .rst        (rst),
     .test_en    (test_en),
     .write      (ref_arrive),
     .write_slot (ref_arrive_slot),
     .write_data (rl_rdata),
-    .read_slot  (first_slot),
-    .read       (ref_used),
-    .row        (ref_row)
+    .slot_row   (slot_row)
   );
 
   // Broadcast stage
@@ -618,28 +590,36 @@ module matcher #(
   end
 
   // Lane operands
+  // A lane reads its reference row straight from the slots, in the cycle after
+  // the issue. A slot is written again at the end of the second cycle after the
+  // issue of the last chunk that uses it at the earliest, so the read is safe.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic [4:0] slot_select;
+
+    always_ff @(posedge broadcast_clk) begin
+      slot_select <= 5'b1 << slot_add(first_slot, ref_offset[i]);
+    end
+
+    always_comb begin
+      lane_ref[i] = '0;
+      for (int s = 0; s < 5; s++) begin
+        lane_ref[i] = lane_ref[i] | (slot_row[s] & {192{slot_select[s]}});
+      end
+    end
+
     if (FIXED_DX) begin : g_fixed
       assign lane_luma[i] = luma_current[12 * (i % 5) +: 192];
-      assign lane_ref[i]  = ref_row[i / 5];
     end else begin : g_select
       logic [4:0] broadcast_dx;
-      logic [2:0] broadcast_offset;
 
       always_ff @(posedge broadcast_clk) begin
-        broadcast_dx     <= lane_dx(chunk, i);
-        broadcast_offset <= ref_offset[i];
+        broadcast_dx <= lane_dx(chunk, i);
       end
 
       always_comb begin
         lane_luma[i] = '0;
         for (int x = 0; x < 5; x++) begin
           lane_luma[i] = lane_luma[i] | (luma_current[12 * x +: 192] & {192{broadcast_dx[x]}});
-        end
-
-        lane_ref[i] = '0;
-        for (int k = 0; k < REF_ROWS; k++) begin
-          lane_ref[i] = lane_ref[i] | (ref_row[k] & {192{broadcast_offset == 3'(k)}});
         end
       end
     end
@@ -652,7 +632,8 @@ module matcher #(
       .luma_operand (lane_luma[i]),
       .ref_operand  (lane_ref[i]),
       .sum_valid    (lane_sum_valid[i]),
-      .sum          (lane_sum[i])
+      .sum          (lane_sum[i]),
+      .sum_carry    (lane_sum_carry[i])
     );
   end
 
@@ -701,15 +682,32 @@ module matcher #(
     assign stage_fold_select[s] = fold_select_value;
   end
 
-  // SAD accumulators. The first update of a window (r = 0) loads instead of
-  // adding, so a window cut short leaves nothing behind.
+  // SAD adders, one a lane. A lane adds its sum to the one SAD register that
+  // its chunk feeds, or to zero on the first update of a window (r = 0), so a
+  // window cut short leaves nothing behind.
+  for (genvar i = 0; i < LANES; i++) begin : g_sad_adder
+    always_comb begin
+      sad_previous[i] = '0;
+      for (int d = 0; d < 25; d++) begin
+        if ((5 * (4 - d / 5) + d % 5) % LANES == i
+            && stage_chunk[4] == 4'((5 * (4 - d / 5) + d % 5) / LANES)
+            && !stage_load_select[4][d / 5]) begin
+          sad_previous[i] = sad[d];
+        end
+      end
+    end
+
+    // Add the lane's last sign bit as the carry-in
+    assign sad_next[i] = 20'(({1'b0, sad_previous[i], 1'b1} + {1'b0, 20'(lane_sum[i]), lane_sum_carry[i]}) >> 1);
+  end
+
+  // SAD registers
   for (genvar d = 0; d < 25; d++) begin : g_sad
     localparam int POSITION = 5 * (4 - d / 5) + d % 5;
     localparam int LANE     = POSITION % LANES;
     localparam int CHUNK    = POSITION / LANES;
 
     assign sad_update[d] = lane_sum_valid[LANE] && stage_chunk[4] == 4'(CHUNK);
-    assign sad_load[d]   = stage_load_select[4][d / 5];
 
     clock_gate u_sad_gate (
       .clk     (clk),
@@ -722,7 +720,7 @@ module matcher #(
     logic [19:0] value;
 
     always_ff @(posedge sad_clk[d]) begin
-      value <= sad_load[d] ? 20'(lane_sum[LANE]) : value + 20'(lane_sum[LANE]);
+      value <= sad_next[LANE];
     end
 
     assign sad[d] = value;
