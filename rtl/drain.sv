@@ -121,7 +121,7 @@ module drain (
   logic       fifo_pop;
   logic       fifo_empty;
 
-  assign bank_ren = (tile_unread != 2'd0) & (committed <= 5'd14);
+  assign bank_ren = (tile_unread != 2'd0) & (committed <= 5'd10);
   assign bank_raddr = {drain_cur_par, read_address};
   assign read_granted = bank_ren & bank_grant;
   assign read_done = read_granted & (read_address == 6'd63);
