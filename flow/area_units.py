@@ -28,7 +28,7 @@ SUB_BLOCKS = [
     (r"u_matcher\.(luma_next|luma_current|u_next_gate|u_current_gate)", "luma row buffers"),
     (r"u_matcher\.", "matcher control, queue and fetch"),
     # Weight unit
-    (r"u_weight\.(low_product|high_product|product_d|level|level_d|u_product_gate|u_level_gate)\b", "normalizer"),
+    (r"u_weight\.(sad_held|partial|product_d|level|level_d|u_product_gate|u_step_gate|u_level_gate)\b", "normalizer"),
     (r"u_weight\.(u_tile_table\.|segment_d|tile_d|u_segment_gate|u_tile_gate)", "tile-weight lookup"),
     (r"u_weight\.g_entry\[", "result queue"),
     (r"u_weight\.(robust_product|difference_wt|u_difference_gate)", "robustness products"),

@@ -29,18 +29,19 @@ module weight_unit (
 );
 
   // Tile weight path
-  logic        product_valid;
+  logic [3:0]  step_valid;
   logic        level_valid;
   logic        segment_valid;
   logic        tile_valid;
   logic        product_clk;
+  logic        step_clk;
   logic        level_clk;
   logic        segment_clk;
   logic        tile_clk;
-  logic [27:0] low_full;
-  logic [19:0] low_product;
-  logic [27:0] high_product;
-  logic [28:0] scaled;
+  logic [19:0] sad_held;
+  logic [3:0]  gain_digit;
+  logic [23:0] step_sum;
+  logic [19:0] partial;
   logic [11:0] level;
   logic [4:0]  product_d;
   logic [4:0]  level_d;
@@ -77,7 +78,7 @@ module weight_unit (
   // Stage valids
   always_ff @(posedge clk) begin
     if (rst) begin
-      product_valid        <= 1'b0;
+      step_valid           <= '0;
       level_valid          <= 1'b0;
       segment_valid        <= 1'b0;
       tile_valid           <= 1'b0;
@@ -86,8 +87,8 @@ module weight_unit (
       factor_valid         <= 1'b0;
       pw_valid             <= 1'b0;
     end else begin
-      product_valid        <= match_valid;
-      level_valid          <= product_valid;
+      step_valid           <= {step_valid[2:0], match_valid};
+      level_valid          <= step_valid[3];
       segment_valid        <= level_valid;
       tile_valid           <= segment_valid;
       difference_valid     <= rob_valid;
@@ -97,9 +98,7 @@ module weight_unit (
     end
   end
 
-  // Split the 20x16 product over the gain bytes
-  assign low_full = match_sad * noise_gain[7:0];
-
+  // Hold the SAD and seed the sum with the rounding constant
   clock_gate u_product_gate (
     .clk     (clk),
     .enable  (match_valid),
@@ -109,24 +108,42 @@ module weight_unit (
   );
 
   always_ff @(posedge product_clk) begin
-    low_product  <= low_full[27:8];
-    high_product <= match_sad * noise_gain[15:8];
-    product_d    <= match_d;
+    sad_held  <= match_sad;
+    product_d <= match_d;
   end
 
-  // Normalize: rhu(SADmin * NOISE_GAIN / 2^12), at most 4095
-  assign scaled = 29'(high_product) + 29'(low_product) + 29'd8;
+  // Multiply by one gain nibble a cycle, lowest first
+  // Each step keeps the sum above its four lowest bits, which later steps cannot change, so the fourth sum is
+  // rhu(SADmin * NOISE_GAIN / 2^12) itself.
+  assign gain_digit = ({4{step_valid[0]}} & noise_gain[3:0])
+                    | ({4{step_valid[1]}} & noise_gain[7:4])
+                    | ({4{step_valid[2]}} & noise_gain[11:8])
+                    | ({4{step_valid[3]}} & noise_gain[15:12]);
+  assign step_sum   = 24'(partial) + sad_held * gain_digit;
 
+  clock_gate u_step_gate (
+    .clk     (clk),
+    .enable  (match_valid || step_valid[2:0] != '0),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    partial <= match_valid ? 20'd2048 : step_sum[23:4];
+  end
+
+  // Saturate the level at 4095
   clock_gate u_level_gate (
     .clk     (clk),
-    .enable  (product_valid),
+    .enable  (step_valid[3]),
     .rst     (rst),
     .test_en (test_en),
     .gclk    (level_clk)
   );
 
   always_ff @(posedge level_clk) begin
-    level   <= scaled[28:16] != '0 ? 12'hFFF : scaled[15:4];
+    level   <= step_sum[23:12] != '0 ? 12'hFFF : step_sum[11:0];
     level_d <= product_d;
   end
 
@@ -295,7 +312,14 @@ module weight_unit (
     end
   end
 
-  assign busy = product_valid || level_valid || segment_valid || tile_valid || wt_valid
+  assign busy = step_valid != '0 || level_valid || segment_valid || tile_valid || wt_valid
              || difference_valid || factor_segment_valid || factor_valid || pw_valid;
+
+  // Checks
+  always @(posedge clk) begin
+    if (~rst & match_valid) begin
+      assert (step_valid == '0);
+    end
+  end
 
 endmodule
