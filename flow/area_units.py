@@ -31,7 +31,7 @@ SUB_BLOCKS = [
     (r"u_weight\.(sad_held|partial|product_d|level|level_d|u_product_gate|u_step_gate|u_level_gate)\b", "normalizer"),
     (r"u_weight\.(u_tile_table\.|segment_d|tile_d|u_segment_gate|u_tile_gate)", "tile-weight lookup"),
     (r"u_weight\.g_entry\[", "result queue"),
-    (r"u_weight\.(robust_product|difference_wt|u_difference_gate)", "robustness products"),
+    (r"u_weight\.(robust_product|difference_wt|gain_3|gain_5|gain_7|u_difference_gate)\b", "robustness products"),
     (r"u_weight\.(g_robust\[\d+\]\.|factor_segment_wt|factor_wt|u_factor_segment_gate|u_factor_gate)", "robustness lookups"),
     (r"u_weight\.(pw|u_output_gate)\b", "pair products"),
     (r"u_weight\.", "weight control"),

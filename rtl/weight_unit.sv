@@ -67,6 +67,10 @@ module weight_unit (
   logic             factor_segment_clk;
   logic             factor_clk;
   logic             output_clk;
+  logic [17:0]      gain_3;
+  logic [18:0]      gain_5;
+  logic [18:0]      gain_7;
+  logic [7:0][18:0] gain_multiple;
   logic [26:0]      robust_product [4];
   logic [11:0]      robust_level [4];
   logic [8:0]       factor [4];
@@ -244,9 +248,32 @@ module weight_unit (
     .gclk    (difference_clk)
   );
 
+  // Load the odd gain multiples with each match result
+  // The gains change only while the block is idle, and every window is matched before its pairs arrive, so the
+  // multiples are current whenever pairs are weighted.
+  always_ff @(posedge product_clk) begin
+    gain_3 <= 18'(robust_gain) + 18'({robust_gain, 1'b0});
+    gain_5 <= 19'(robust_gain) + 19'({robust_gain, 2'b0});
+    gain_7 <= 19'({robust_gain, 3'b0}) - 19'(robust_gain);
+  end
+
+  // Multiply three bits of the difference at a time by a multiple of the gain
+  assign gain_multiple[0] = '0;
+  assign gain_multiple[1] = 19'(robust_gain);
+  assign gain_multiple[2] = 19'({robust_gain, 1'b0});
+  assign gain_multiple[3] = 19'(gain_3);
+  assign gain_multiple[4] = 19'({robust_gain, 2'b0});
+  assign gain_multiple[5] = gain_5;
+  assign gain_multiple[6] = {gain_3, 1'b0};
+  assign gain_multiple[7] = gain_7;
+
   always_ff @(posedge difference_clk) begin
     for (int j = 0; j < 4; j++) begin
-      robust_product[j] <= rob_diff[j] * robust_gain + 27'd128;
+      robust_product[j] <= 27'd128
+                         + 27'(gain_multiple[rob_diff[j][2:0]])
+                         + (27'(gain_multiple[rob_diff[j][5:3]]) << 3)
+                         + (27'(gain_multiple[rob_diff[j][8:6]]) << 6)
+                         + (27'(gain_multiple[{1'b0, rob_diff[j][10:9]}]) << 9);
     end
     difference_wt <= rob_wt;
   end
