@@ -48,7 +48,7 @@ SUB_BLOCKS = [
     (r"u_drain\.(out_|u_out_gate)", "output register"),
     (r"u_drain\.", "drain control and tile list"),
     # Ingest
-    (r"u_ingest\.g_half\[", "luma row buffer halves"),
+    (r"u_ingest\.(g_half\[|luma_(near|far)\b)", "luma row buffer halves"),
     (r"u_ingest\.(in_|u_input_gate)", "input register"),
     (r"u_ingest\.", "ingest control, framing and sequencer"),
     # Registers and bridge

@@ -163,11 +163,19 @@ module ingest
   assign quarter = in_beat[1:0];
 
   // Luma row buffer, one gate for each half
-  wire [1:0][119:0] luma_half;
+  // Each half is a two-deep shift of five columns, loaded on the two beats of its quarters. On an odd row the
+  // older stage holds the even row's sum for the incoming quarter, so one set of five adders serves both halves.
+  logic [1:0][4:0][11:0] luma_near;
+  logic [1:0][4:0][11:0] luma_far;
+  logic [4:0][11:0]      luma_sum;
+  wire  [1:0][119:0]     luma_half;
+
+  for (genvar m = 0; m < 5; m++) begin : g_luma_sum
+    assign luma_sum[m] = (row_odd ? luma_far[quarter[1]][m] : 12'd0) + {1'b0, pair_sum[m]};
+  end
 
   for (genvar h = 0; h < 2; h++) begin : g_half
-    logic             half_gclk;
-    logic [9:0][11:0] columns;
+    logic half_gclk;
 
     clock_gate u_half_gate (
       .clk     (clk),
@@ -177,19 +185,12 @@ module ingest
       .gclk    (half_gclk)
     );
 
-    for (genvar j = 0; j < 2; j++) begin : g_quarter
-      for (genvar m = 0; m < 5; m++) begin : g_column
-        localparam int Column = 5 * j + m;
-
-        always_ff @(posedge half_gclk) begin
-          if (quarter[0] == j[0]) begin
-            columns[Column] <= row_odd ? columns[Column] + {1'b0, pair_sum[m]} : {1'b0, pair_sum[m]};
-          end
-        end
-      end
+    always_ff @(posedge half_gclk) begin
+      luma_near[h] <= luma_sum;
+      luma_far[h] <= luma_near[h];
     end
 
-    assign luma_half[h] = columns;
+    assign luma_half[h] = {luma_near[h], luma_far[h]};
   end
 
   // Luma store write
