@@ -564,9 +564,14 @@ module accumulator
     .gclk    (diff_gclk)
   );
 
+  // Negate a negative difference by inversion and a carry in, so that one subtractor serves both orders
   for (genvar b = 0; b < 4; b++) begin : g_diff
+    logic [11:0] delta;
+
+    assign delta = {1'b0, pair_t3[b]} - {1'b0, pair_ref[b]};
+
     always_ff @(posedge diff_gclk) begin
-      difference[b] <= (pair_t3[b] >= pair_ref[b]) ? pair_t3[b] - pair_ref[b] : pair_ref[b] - pair_t3[b];
+      difference[b] <= (delta[10:0] ^ {11{delta[11]}}) + 11'(delta[11]);
     end
   end
 
