@@ -501,21 +501,20 @@ module accumulator
   assign rr_ce = ref_read | ref_write;
   assign rr_we = ref_write;
   assign rr_addr = ref_write ? {token[2].tpar, token[2].group} : {t1_token.tpar, t1_token.group};
-  assign rr_wdata = aligned_t2;
 
-  // Pair sums of the window and of the reference
+  // Pair sums of the window
   logic [3:0][10:0] pair_now;
   logic [3:0][10:0] pair_ref_now;
-  logic [7:0][9:0]  reference;
-
-  assign reference = rr_rdata;
 
   for (genvar b = 0; b < 4; b++) begin : g_pair
     localparam int Left = 4 * (b / 2) + (b % 2);
 
     assign pair_now[b] = {1'b0, aligned_t2[Left]} + {1'b0, aligned_t2[Left + 2]};
-    assign pair_ref_now[b] = {1'b0, reference[Left]} + {1'b0, reference[Left + 2]};
   end
+
+  // Frame 0 stores its pair sums, so a match group reads the reference pairs ready made
+  assign rr_wdata = {36'b0, pair_now};
+  assign pair_ref_now = rr_rdata[43:0];
 
   // Pair stage
   logic             t3_gclk;
