@@ -51,13 +51,14 @@ module entry_lane (
   );
 
   // Weight times four bits of the pair sum
-  // The masked rows are summed in one expression, which synthesis builds as one carry-save tree.
+  // The masked rows are summed in one expression, which synthesis builds as one carry-save tree. A weight is at
+  // most 256, so bit 8 is set only when the low bits are zero and enters by an OR rather than through the tree.
   function automatic logic [11:0] partial(input logic [8:0] multiplicand, input logic [3:0] bits);
     logic [3:0][11:0] row;
     for (int i = 0; i < 4; i++) begin
-      row[i] = {12{bits[i]}} & (12'(multiplicand) << i);
+      row[i] = {12{bits[i]}} & (12'(multiplicand[7:0]) << i);
     end
-    return row[0] + row[1] + row[2] + row[3];
+    return (row[0] + row[1] + row[2] + row[3]) | ({bits, 8'b0} & {12{multiplicand[8]}});
   endfunction
 
   // Split the multiply over two stages, three partial products and then their sum
