@@ -52,7 +52,7 @@ SUB_BLOCKS = [
     (r"u_ingest\.(in_|u_input_gate)", "input register"),
     (r"u_ingest\.", "ingest control, framing and sequencer"),
     # Registers and bridge
-    (r"u_regs\.(ttile|trob|u_ttile_gate|u_trob_gate)\b", "weight tables"),
+    (r"u_regs\.(ttile|trob|g_node\[\d+\]\.u_ttile_gate|g_node\[\d+\]\.u_trob_gate)\b", "weight tables"),
     (r"u_regs\.", "registers"),
     (r"u_bridge\.", "APB bridge"),
     (r"u_rst_\w+\.", "reset synchronizers"),

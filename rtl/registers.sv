@@ -85,8 +85,6 @@ module registers (
 
   logic             ctrl_clk;
   logic             gain_clk;
-  logic             ttile_clk;
-  logic             trob_clk;
   logic             status_clk;
 
   // Request synchronizer
@@ -261,39 +259,40 @@ module registers (
     end
   end
 
-  // Tile-weight table
-  clock_gate u_ttile_gate (
-    .clk     (clk),
-    .enable  (ttile_write),
-    .rst     (rst),
-    .test_en (test_en),
-    .gclk    (ttile_clk)
-  );
+  // Table nodes, one gate for each
+  // Every node is a register group of its own, so a write loads its nine flops without a hold select.
+  for (genvar i = 0; i < NODES; i++) begin : g_node
+    logic ttile_node_clk;
+    logic trob_node_clk;
 
-  always_ff @(posedge ttile_clk) begin
-    for (int i = 0; i < NODES; i++) begin
+    clock_gate u_ttile_gate (
+      .clk     (clk),
+      .enable  (ttile_write & (node_index == 5'(i))),
+      .rst     (rst),
+      .test_en (test_en),
+      .gclk    (ttile_node_clk)
+    );
+
+    clock_gate u_trob_gate (
+      .clk     (clk),
+      .enable  (trob_write & (node_index == 5'(i))),
+      .rst     (rst),
+      .test_en (test_en),
+      .gclk    (trob_node_clk)
+    );
+
+    always_ff @(posedge ttile_node_clk) begin
       if (rst) begin
         ttile[i] <= 9'(256 - 16 * i);
-      end else if (ttile_write && node_index == 5'(i)) begin
+      end else begin
         ttile[i] <= access_wdata[8:0];
       end
     end
-  end
 
-  // Robustness table
-  clock_gate u_trob_gate (
-    .clk     (clk),
-    .enable  (trob_write),
-    .rst     (rst),
-    .test_en (test_en),
-    .gclk    (trob_clk)
-  );
-
-  always_ff @(posedge trob_clk) begin
-    for (int i = 0; i < NODES; i++) begin
+    always_ff @(posedge trob_node_clk) begin
       if (rst) begin
         trob[i] <= 9'(256 - 16 * i);
-      end else if (trob_write && node_index == 5'(i)) begin
+      end else begin
         trob[i] <= access_wdata[8:0];
       end
     end
