@@ -47,11 +47,11 @@ SUB_BLOCKS = [
     (r"u_drain\.(out_|u_out_gate)", "output register"),
     (r"u_drain\.", "drain control and tile list"),
     # Ingest
-    (r"u_ingest\.g_half\[", "luma row buffer halves"),
+    (r"u_ingest\.(g_half\[|luma_(near|far)\b)", "luma row buffer halves"),
     (r"u_ingest\.(in_|u_input_gate)", "input register"),
     (r"u_ingest\.", "ingest control, framing and sequencer"),
     # Registers and bridge
-    (r"u_regs\.(ttile|trob|u_ttile_gate|u_trob_gate)\b", "weight tables"),
+    (r"u_regs\.(ttile|trob|g_node\[\d+\]\.u_ttile_gate|g_node\[\d+\]\.u_trob_gate)\b", "weight tables"),
     (r"u_regs\.", "registers"),
     (r"u_bridge\.", "APB bridge"),
     (r"u_rst_\w+\.", "reset synchronizers"),
