@@ -46,12 +46,31 @@ set flop_dont_use {}
 foreach cell {DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*} {
   lappend flop_dont_use -dont_use $cell
 }
+dfflegalize -cell {$_DFF_P_} x
+
+# Store logic-fed registers inverted
+# A DFFHQN cell gives only the inverse of what it stores. A register whose D comes from logic stores its value
+# inverted, so that QN carries the value and ABC folds the inverter into the gate that drives D. Left to
+# dfflibmap, the inverter would sit on the output, where ABC can seldom fold it. A register fed straight from a
+# port or another register gains nothing from this and is mapped by dfflibmap.
+set flop_map $out_dir/flop_map.v
+set handle [open $flop_map w]
+puts $handle {module \$_DFF_P_ (input D, input C, output Q);
+  wire stored;
+  \$_NOT_ invert (.A(D), .Y(stored));
+  DFFHQNx1_ASAP7_75t_L _TECHMAP_REPLACE_ (.D(stored), .CLK(C), .QN(Q));
+endmodule}
+close $handle
+select -set from_ports i:* {%co1:+$_DFF_P_[D]} {t:$_DFF_P_} %i
+select -set from_flops {t:$_DFF_P_} {%co1:+$_DFF_P_[Q]} w:* %i {%co1:+$_DFF_P_[D]} {t:$_DFF_P_} %i
+techmap -map $flop_map {t:$_DFF_P_} @from_ports @from_flops %u %d
 dfflibmap -liberty $flop_lib {*}$flop_dont_use
 opt -purge
 
-# Map logic for delay
-# The ABC script maps for delay at the clock period, with buffering and sizing. Small xp and x1p cells are left
-# out to ease congestion.
+# Map logic for area under the clock period
+# ABC maps with &nf, which meets the period in its own delay model and recovers area on every path with slack,
+# and then sizes gates on the critical paths. It inserts no buffers, since placement repair buffers the nets
+# that the wires make slow. Small xp and x1p cells are left out.
 set constraints $out_dir/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
@@ -82,7 +101,7 @@ foreach lib $cell_libs {
   }
   lappend abc_libs -liberty $lib
 }
-set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+set abc_script "+&get -n;&st;&dch;&nf {D};&put;topo;stime -c;upsize -c;dnsize -c"
 abc -script $abc_script {*}$abc_libs -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* \
   -constr $constraints -D $::env(CLOCK_PERIOD_PS)
 opt_clean -purge
