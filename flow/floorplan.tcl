@@ -32,6 +32,15 @@ foreach inst [$block getInsts] {
 set side [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization) / 0.54) * 0.54}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core side %.2f um" $cell_area $macro_area $side]
 
+# Core side override
+# CORE_SIDE sets the side directly, rounded up to the same step, so that the arrangement can be tried on a
+# core of another netlist's size. The utilization then no longer meets the target.
+if {[info exists ::env(CORE_SIDE)] && $::env(CORE_SIDE) ne ""} {
+  set side [expr {ceil($::env(CORE_SIDE) / 0.54 - 1e-9) * 0.54}]
+  puts [format "floorplan: core side %.2f um from CORE_SIDE, utilization %.1f%%" $side \
+    [expr {100.0 * ($cell_area + $macro_area) / ($side * $side)}]]
+}
+
 # Die and core
 # A 2.16 um margin, a whole number of sites, rows and M4 tracks, keeps the pins clear of macros flush with the core.
 set margin 2.16
@@ -49,7 +58,8 @@ progress "macros and pins placed"
 
 # Taps
 # Endcaps close every row piece, so the short rows beside the macros carry taps too.
-# Row pieces narrower than 4 um, which only the gap behind the reference raw tile leaves, are dropped.
+# Row pieces narrower than 4 um, which only the gaps behind the reference raw tile and the reference luma
+# leave, are dropped.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 4
 
