@@ -16,7 +16,7 @@ STRIP_WIDTH = 3.0
 HALO_X = 1.0
 HALO_Y = 2.0
 BACK_GAP = (4.0, 4.5)
-PLAN_SIDE = 175.0
+PLAN_SIDE = 165.24
 PLAN_TOLERANCE = 8.0
 CLOCK_CORNER = 10.0
 CHAINS = 9
@@ -24,17 +24,17 @@ CHAIN_DOMAINS = {"clk": 8, "pclk": 1}
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_LAYERS = ["M8", "M9"]
 
-# Floorplan of the specification at a 175 um core: lower-left corner, orientation
+# Floorplan of the specification at a 165.24 um core: lower-left corner from the core's, orientation
 PLAN = {
-    "u_luma_store": (0.0, 128.0, "MY"),
-    "u_ref_luma": (50.0, 128.0, "R0"),
-    "u_window_store0": (113.0, 91.0, "MY"),
-    "u_window_store1": (144.0, 91.0, "R0"),
-    "u_acc_bank2": (113.0, 57.2, "MY"),
-    "u_acc_bank3": (113.0, 23.4, "MY"),
-    "u_acc_bank0": (152.36, 57.2, "R0"),
-    "u_acc_bank1": (152.36, 23.4, "R0"),
-    "u_ref_raw": (92.0, 16.0, "R0"),
+    "u_luma_store": (0.0, 116.64, "MY"),
+    "u_ref_luma": (65.718, 116.64, "R0"),
+    "u_window_store0": (103.248, 79.92, "MY"),
+    "u_window_store1": (134.244, 79.92, "R0"),
+    "u_acc_bank2": (103.248, 34.56, "MY"),
+    "u_acc_bank3": (103.248, 0.0, "MY"),
+    "u_acc_bank0": (142.614, 34.56, "R0"),
+    "u_acc_bank1": (142.614, 0.0, "R0"),
+    "u_ref_raw": (82.242, 0.0, "R0"),
 }
 
 # Macros whose pin edges face each other across a channel: west macro, east macro
@@ -43,6 +43,12 @@ FACING = [
     ("u_window_store0", "u_window_store1"),
     ("u_acc_bank2", "u_acc_bank0"),
     ("u_acc_bank3", "u_acc_bank1"),
+]
+
+# Macros standing back to back across a blocked gap: west macro, east macro
+BACK_TO_BACK = [
+    ("u_ref_raw", "u_acc_bank2"),
+    ("u_ref_luma", "u_window_store0"),
 ]
 
 # Pin sides
@@ -197,9 +203,10 @@ def check_channels(block, macros):
     columns = [name for name in ("u_window_store1", "u_acc_bank0", "u_acc_bank1") if name in macros]
     strip = min((core.x2 - macros[name][1].x2 for name in columns), default=0.0)
     report(strip >= EDGE_CLEARANCE, "east strip", f"{strip:.2f} um between the east column and the edge")
-    if "u_ref_raw" in macros and "u_acc_bank2" in macros:
-        gap = macros["u_acc_bank2"][1].x1 - macros["u_ref_raw"][1].x2
-        report(BACK_GAP[0] <= gap <= BACK_GAP[1], "back gap", f"{gap:.2f} um between u_ref_raw and the bank column")
+    for west, east in BACK_TO_BACK:
+        if west in macros and east in macros:
+            gap = macros[east][1].x1 - macros[west][1].x2
+            report(BACK_GAP[0] <= gap <= BACK_GAP[1], f"back gap {west}", f"{gap:.2f} um between {west} and {east}")
 
 
 def check_keepouts(block, macros):
@@ -216,11 +223,14 @@ def check_keepouts(block, macros):
                   and ((side == "west" and 0 <= box.x1 - blockage.x2 <= HALO_X + 1.0)
                        or (side == "east" and 0 <= blockage.x1 - box.x2 <= HALO_X + 1.0))]
         report(len(strips) == 1, f"{name} hold-buffer strip", f"{len(strips)} strip(s) of {STRIP_WIDTH} um at the {side} pin edge")
-    if "u_ref_raw" in macros and "u_acc_bank2" in macros:
-        x1, x2 = macros["u_ref_raw"][1].x2, macros["u_acc_bank2"][1].x1
-        covering = [blockage for blockage, soft in blockages
-                    if not soft and blockage.x1 <= x1 + 0.01 and blockage.x2 >= x2 - 0.01]
-        report(len(covering) == 1, "back gap blockage", f"{len(covering)} placement blockage(s) across the gap")
+    for west, east in BACK_TO_BACK:
+        if west in macros and east in macros:
+            x1, x2 = macros[west][1].x2, macros[east][1].x1
+            y1, y2 = max(macros[west][1].y1, macros[east][1].y1), min(macros[west][1].y2, macros[east][1].y2)
+            covering = [blockage for blockage, soft in blockages
+                        if not soft and blockage.x1 <= x1 + 0.01 and blockage.x2 >= x2 - 0.01
+                        and blockage.y1 <= y1 + 0.01 and blockage.y2 >= y2 - 0.01]
+            report(len(covering) == 1, f"back gap blockage {west}", f"{len(covering)} placement blockage(s) across the gap")
     hard = [blockage for blockage, soft in blockages if not soft]
     intruders = [inst.getName() for inst in block.getInsts()
                  if not inst.getMaster().isBlock() and inst.isPlaced()
@@ -228,10 +238,17 @@ def check_keepouts(block, macros):
     report(not intruders, "cells out of blockages", f"{len(intruders)} cells inside a placement blockage")
 
 
-def check_pins(block):
-    """Each port on its planned edge, and the clock at the south-west corner."""
+def check_pins(block, macros):
+    """Each port on its planned edge, none in front of a macro flush with that edge, and the clock at the
+    south-west corner."""
     dbu = block.getDbUnitsPerMicron()
     die = Box(block.getDieArea(), dbu)
+    core = Box(block.getCoreArea(), dbu)
+    flush = {"west": [box for _, box in macros.values() if box.x1 - core.x1 <= FLUSH_TOLERANCE],
+             "east": [box for _, box in macros.values() if core.x2 - box.x2 <= FLUSH_TOLERANCE],
+             "south": [box for _, box in macros.values() if box.y1 - core.y1 <= FLUSH_TOLERANCE],
+             "north": [box for _, box in macros.values() if core.y2 - box.y2 <= FLUSH_TOLERANCE]}
+    blocked = []
     misplaced = []
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -247,8 +264,17 @@ def check_pins(block):
                  "south": pin.y1 <= die.y1 + 0.01, "north": pin.y2 >= die.y2 - 0.01}
         if expected is None or not sides[expected]:
             misplaced.append(f"{name} not {expected or 'planned'}")
+            continue
+        along = (pin.y1, pin.y2) if expected in ("west", "east") else (pin.x1, pin.x2)
+        for box in flush[expected]:
+            span = (box.y1, box.y2) if expected in ("west", "east") else (box.x1, box.x2)
+            if along[0] < span[1] and span[0] < along[1]:
+                blocked.append(name)
     report(not misplaced, "pin sides", ", ".join(misplaced[:8]) + (" ..." if len(misplaced) > 8 else "")
            if misplaced else f"all {block.getBTerms().__len__()} ports on their edges")
+    report(not blocked, "pins clear of flush macros",
+           ", ".join(blocked[:8]) + (" ..." if len(blocked) > 8 else "") if blocked
+           else "no port in front of a macro flush with its edge")
     clock = block.findBTerm("clk")
     boxes = [Box(box, dbu) for pin in clock.getBPins() for box in pin.getBoxes()] if clock else []
     corner = boxes and max(boxes[0].x1 - die.x1, boxes[0].y1 - die.y1) <= CLOCK_CORNER
@@ -431,7 +457,7 @@ def main():
     check_macros(block, macros)
     check_channels(block, macros)
     check_keepouts(block, macros)
-    check_pins(block)
+    check_pins(block, macros)
     scan = check_scan(block)
     check_chains(block, scan)
     check_layers(block, floorplan_block if design.endswith(".def") else block)

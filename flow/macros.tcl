@@ -56,6 +56,11 @@ proc snap_y {y} {
   return [expr {$south + floor(($y - $south) / $y_step + 1e-6) * $y_step}]
 }
 
+proc snap_y_up {y} {
+  global south y_step
+  return [expr {$south + ceil(($y - $south) / $y_step - 1e-6) * $y_step}]
+}
+
 set placed {}
 proc place {name x y orientation} {
   global placed
@@ -82,31 +87,28 @@ place u_window_store1 [expr {$east - $east_strip - $store_width}] [expr {$north 
 place u_window_store0 [expr {[corner u_window_store1 0] - $read_channel - $store_width}] [corner u_window_store1 1] MY
 
 # Accumulator banks
-# The banks stand in two columns under the window stores and face each other across the entry channel.
+# The banks stand flush with the south edge in two columns under the window stores and face each other across
+# the entry channel, which opens into the read channel above. Below a 166 um core there is no room for them
+# 14 um clear of the south edge.
 set bank_width [macro_width u_acc_bank0]
 set bank_height [macro_height u_acc_bank0]
-place u_acc_bank0 [expr {[corner u_window_store1 2] - $bank_width}] [expr {[corner u_window_store1 1] - $stack_gap - $bank_height}] R0
-place u_acc_bank1 [corner u_acc_bank0 0] [expr {[corner u_acc_bank0 1] - $stack_gap - $bank_height}] R0
+place u_acc_bank1 [expr {[corner u_window_store1 2] - $bank_width}] $south R0
+place u_acc_bank0 [corner u_acc_bank1 0] [snap_y_up [expr {[corner u_acc_bank1 3] + $stack_gap}]] R0
+place u_acc_bank3 [corner u_window_store0 0] $south MY
 place u_acc_bank2 [corner u_window_store0 0] [corner u_acc_bank0 1] MY
-place u_acc_bank3 [corner u_window_store0 0] [corner u_acc_bank1 1] MY
 
 # Reference raw tile
-# It stands back to back with the bank column and faces the accumulator body, 7.4 um below the lowest bank as
-# in the plan but never within 14 um of the south edge.
+# It stands flush with the south edge, back to back with the bank column, and faces the accumulator body.
 set raw_width [macro_width u_ref_raw]
-set raw_x [expr {[corner u_acc_bank2 0] - $back_gap - $raw_width}]
-set raw_y [expr {max([corner u_acc_bank3 1] - 7.4, $south + 14.0)}]
-if {[snap_y $raw_y] < $south + 14.0} {
-  set raw_y [expr {$raw_y + $y_step}]
-}
-place u_ref_raw $raw_x $raw_y R0
+place u_ref_raw [expr {[corner u_acc_bank3 0] - $back_gap - $raw_width}] $south R0
 
 # Luma stores
-# The luma store lies flush with the west and north edges, and the reference luma faces it across the luma
-# channel at the plan's position scaled to the core.
-set luma_height [macro_height u_luma_store]
+# The luma store lies flush with the west and north edges. The reference luma stands back to back with the
+# west window store, so the luma channel between the two takes whatever width the core side leaves.
+set luma_width [macro_width u_ref_luma]
+set luma_height [macro_height u_ref_luma]
 place u_luma_store $west [expr {$north - $luma_height}] MY
-place u_ref_luma [expr {$west + 50.0 * $side / 175.0}] [expr {$north - $luma_height}] R0
+place u_ref_luma [expr {[corner u_window_store0 0] - $back_gap - $luma_width}] [expr {$north - $luma_height}] R0
 
 # Keep-outs
 # Rows stop 1.08 um beside each macro and 2.16 um above and below it. Beyond that, each pin edge keeps a 3 um
@@ -130,10 +132,22 @@ foreach name [dict keys $placed] {
   puts [format "macros: %-16s pin strip %s" $name [lmap value $region {format %.2f $value}]]
 }
 
-# Blockage between the backs of the reference raw tile and the bank column
-# It spans the height where both stand, from the lowest bank up to the top of the reference raw tile.
-lassign [dict get $placed u_ref_raw] x1 y1 x2 y2
-set gap_bottom [expr {max($y1, [corner u_acc_bank3 1])}]
-set gap_top [expr {min($y2, [corner u_window_store0 3])}]
-create_blockage -region [list $x2 $gap_bottom [corner u_acc_bank2 0] $gap_top]
-puts [format "macros: back gap %.2f um from %.2f to %.2f" [expr {[corner u_acc_bank2 0] - $x2}] $gap_bottom $gap_top]
+# Blockages between macro backs
+# The gaps behind the reference raw tile and behind the reference luma are too narrow for a tapped row, so each
+# is blocked where a neighbour stands across it. Between the banks and the window stores the gap stays open,
+# because the rows there run on east under the window stores and their endcaps sit in it.
+proc back_gap_blockage {west_name east_names} {
+  global placed
+  lassign [dict get $placed $west_name] x1 y1 x2 y2
+  foreach name $east_names {
+    lassign [dict get $placed $name] east_x1 east_y1 east_x2 east_y2
+    set bottom [expr {max($y1, $east_y1)}]
+    set top [expr {min($y2, $east_y2)}]
+    if {$top <= $bottom} continue
+    create_blockage -region [list $x2 $bottom $east_x1 $top]
+    puts [format "macros: back gap of %s %.2f um beside %s from %.2f to %.2f" $west_name [expr {$east_x1 - $x2}] \
+      $name $bottom $top]
+  }
+}
+back_gap_blockage u_ref_raw {u_acc_bank3 u_acc_bank2 u_window_store0}
+back_gap_blockage u_ref_luma {u_window_store0}

@@ -25,10 +25,12 @@ set_io_pin_constraint -pin_names $tile_pins -region right:*
 set_io_pin_constraint -group -order -pin_names $tile_pins
 
 # South edge
+# The APB and test ports stop short of the reference raw tile, which stands flush with the south edge.
+set south_end [expr {[lindex [dict get $placed u_ref_raw] 0] - $halo_y}]
 set apb_pins [concat pclk presetn apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pstrb 4] [bus apb_pwdata 32] \
   apb_pready apb_pslverr apb_irq [bus apb_prdata 32]]
 set test_pins [concat scan_en test_mode [bus scan_in 9] [bus scan_out 9]]
-set_io_pin_constraint -pin_names [concat $apb_pins $test_pins] -region bottom:*
+set_io_pin_constraint -pin_names [concat $apb_pins $test_pins] -region bottom:4-$south_end
 set_io_pin_constraint -group -order -pin_names $apb_pins
 set_io_pin_constraint -group -order -pin_names $test_pins
 
