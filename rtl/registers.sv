@@ -176,43 +176,21 @@ module registers (
   assign trob_write        = write_done & hit_trob;
 
   // Read mux
+  // The address hits are exclusive, so the words are ORed in parallel. A chain of overriding selects maps to
+  // a chain of gates as deep as the register map, which misses the period once wires are in.
   always_comb begin
     read_value = '0;
-
-    if (hit_ctrl) begin
-      read_value[1:0] = {irq_enable, enable};
-    end
-
-    if (hit_status) begin
-      read_value[8:4] = sticky;
-      read_value[1]   = tile_open;
-      read_value[0]   = status_busy;
-    end
-
-    if (hit_drop_count) begin
-      read_value[15:0] = drop_count;
-    end
-
-    if (hit_tile_count) begin
-      read_value[15:0] = tile_count;
-    end
-
-    if (hit_noise_gain) begin
-      read_value[15:0] = noise_gain;
-    end
-
-    if (hit_robust_gain) begin
-      read_value[15:0] = robust_gain;
-    end
+    read_value[1:0]  |= {2{hit_ctrl}} & {irq_enable, enable};
+    read_value[8:4]  |= {5{hit_status}} & sticky;
+    read_value[1:0]  |= {2{hit_status}} & {tile_open, status_busy};
+    read_value[15:0] |= {16{hit_drop_count}} & drop_count;
+    read_value[15:0] |= {16{hit_tile_count}} & tile_count;
+    read_value[15:0] |= {16{hit_noise_gain}} & noise_gain;
+    read_value[15:0] |= {16{hit_robust_gain}} & robust_gain;
 
     for (int i = 0; i < NODES; i++) begin
-      if (hit_ttile && node_index == 5'(i)) begin
-        read_value[8:0] = ttile[i];
-      end
-
-      if (hit_trob && node_index == 5'(i)) begin
-        read_value[8:0] = trob[i];
-      end
+      read_value[8:0] |= {9{hit_ttile && node_index == 5'(i)}} & ttile[i];
+      read_value[8:0] |= {9{hit_trob && node_index == 5'(i)}} & trob[i];
     end
   end
 
