@@ -46,24 +46,6 @@ set flop_dont_use {}
 foreach cell {DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*} {
   lappend flop_dont_use -dont_use $cell
 }
-dfflegalize -cell {$_DFF_P_} x
-
-# Store logic-fed registers inverted
-# A DFFHQN cell gives only the inverse of what it stores. A register whose D comes from logic stores its value
-# inverted, so that QN carries the value and ABC folds the inverter into the gate that drives D. Left to
-# dfflibmap, the inverter would sit on the output, where ABC can seldom fold it. A register fed straight from a
-# port or another register gains nothing from this and is mapped by dfflibmap.
-set flop_map $out_dir/flop_map.v
-set handle [open $flop_map w]
-puts $handle {module \$_DFF_P_ (input D, input C, output Q);
-  wire stored;
-  \$_NOT_ invert (.A(D), .Y(stored));
-  DFFHQNx1_ASAP7_75t_L _TECHMAP_REPLACE_ (.D(stored), .CLK(C), .QN(Q));
-endmodule}
-close $handle
-select -set from_ports i:* {%co1:+$_DFF_P_[D]} {t:$_DFF_P_} %i
-select -set from_flops {t:$_DFF_P_} {%co1:+$_DFF_P_[Q]} w:* %i {%co1:+$_DFF_P_[D]} {t:$_DFF_P_} %i
-techmap -map $flop_map {t:$_DFF_P_} @from_ports @from_flops %u %d
 dfflibmap -liberty $flop_lib {*}$flop_dont_use
 opt -purge
 
