@@ -548,33 +548,43 @@ with scan flops and the macros fill 54% of it:
 
    core side = sqrt((cell area + 8,449 um2) / 0.54)
 
-With about 8,000 um2 of cells this is 175 um. At three lanes the cells with
-scan flip-flops take about 8,800 um2, so the core is 178.7 um on a side (run
-place-2 in ``runs/``).
+The side is rounded up to a whole number of 0.54 um steps. With 6,000 to
+7,000 um2 of cells this gives 163.6 to 171.9 um. The arrangement below is
+drawn for a 165.24 um core and is set from the core edges by script, so it
+holds for any side from 158 to 172 um. Below 166 um the bank stack no longer
+fits 14 um clear of the south edge under the window stores, which is why the
+banks and the reference raw tile stand flush with the south edge.
 
 .. code-block:: text
 
-    175 +--------------------------------------------------------------+
-        | LUMA>|luma |<RLUMA            |WS0>|read  |<WS1|             |
-        |      |chan.|                  |    |chan. |    |   east      |
-    128 |                                |    |      |    |   strip     |
-        | ingest     matcher lanes       |    |      |    |   (drain)   |
-     91 |                      +------+  +----+      +----+             |
-        |                      |<RRAW |  |ACC2>|entry|<ACC0|  m_tile_*  |
-        |       accumulator    |      |  |ACC3>|chan.|<ACC1|  pins      |
-        |       body           |      |  |     |     |     |            |
-     24 |                      +------+  +-----+     +-----+            |
-        |            registers, APB bridge                              |
-      0 +--------------------------------------------------------------+
-        clk                 south: apb_*, pclk, presetn, scan
+   165 +-----------+-------------+-----------+-+------+-----+------+------+
+       | LUMA      |    luma     |     RLUMA | | WS0  |read | WS1  |      |
+       | MY     >  |   channel   |  <     R0 |#| MY > |chan.|< R0  | east |
+       |           |   (ingest)  |           |#|      |     |      | strip|
+   117 +-----------+             +-----------+-+      |     |      |      |
+       |                                       |      |     |      |      |
+       |  ingest       matcher lanes           |      |     |      |      |
+    84 |                         +-------+     |      |     |      |      |
+    80 |                         | RRAW  |#----+------+     +------+      |
+       |                         | <  R0 |#      gap band                 |
+    68 |                         |       |#+------+          +------+     |
+       |                         |       |#| ACC2 |  entry   | ACC0 |     |
+       |  weight unit            |       |#| MY > | channel  | < R0 |drain|
+    35 |                         |       |#+------+          +------+     |
+       |  registers, APB bridge  |       |#| ACC3 |          | ACC1 |     |
+       |                         |       |#| MY > |          | < R0 |     |
+     0 +-------------------------+-------+-+------+----------+------+-----+
+       clk     south: apb_*, pclk, presetn, scan
+
+``>`` and ``<`` mark the pin edge of each macro and ``#`` a blocked gap
+between two macro backs.
 
 Every macro has all its pins on one vertical edge on M4 and blocks M1 to M4,
 so with R0 (pins west) or MY (pins east) it faces a neighbour only across a
-vertical channel. The positions below are for a 175 um core. The floorplan
-script finds each macro by its instance name and keeps the channels and edge
-distances as drawn, so on a larger core the positions shift with the edges.
-The luma store stands flush with the west edge, because 5 um from it would
-break the rule below.
+vertical channel. The floorplan script finds each macro by its instance name
+and places it from the core edges and from its neighbours, rounding x to the
+site and y down to the 2.16 um step of the rows and M4 tracks. The table
+gives the lower-left corners from the core origin on a 165.24 um core.
 
 .. list-table::
    :header-rows: 1
@@ -582,45 +592,84 @@ break the rule below.
    * - macro
      - lower-left corner (um)
      - orientation
-     - pins face
+     - set by
    * - u_luma_store
-     - 0, 128, flush with the west edge
+     - 0, 116.64
      - MY
-     - the luma channel and the lane operand registers
+     - flush with the west and north edges
    * - u_ref_luma
-     - 50, 128
+     - 65.718, 116.64
      - R0
-     - the luma channel
+     - back to back with u_window_store0 across 4.28 um
    * - u_window_store0
-     - 113, 91
+     - 103.248, 79.92
      - MY
-     - the read channel
+     - the read channel, 14.28 um, west of u_window_store1
    * - u_window_store1
-     - 144, 91
+     - 134.244, 79.92
      - R0
-     - the read channel
+     - flush with the north edge, 14.28 um in from the east edge
    * - u_acc_bank2, u_acc_bank3
-     - 113, 57.2 and 113, 23.4
+     - 103.248, 34.56 and 103.248, 0
      - MY
-     - the entry channel
+     - under u_window_store0, bank 3 flush with the south edge
    * - u_acc_bank0, u_acc_bank1
-     - 152.36, 57.2 and 152.36, 23.4
+     - 142.614, 34.56 and 142.614, 0
      - R0
-     - the entry channel
+     - under u_window_store1, bank 1 flush with the south edge
    * - u_ref_raw
-     - 92, 16
+     - 82.242, 0
      - R0
-     - the accumulator body
+     - flush with the south edge, back to back with the bank column
 
-The two window stores face each other across the read channel, where the
-column alignment sits. The four banks face each other across the entry
-channel, which holds the read-modify-write registers so that the loop stays
-short. The reference raw tile stands back to back with the bank column, and
-the 4 um gap between their backs is a placement blockage. The bank and window
-columns stand 14 um in from the east edge, so that the drain and the
-tile-stream pins keep a strip with tapped rows. Every macro lies flush with
-the core edge or at least 14 um from it, and every pin edge keeps a free strip
-of about 3 um for the hold buffers that its inputs need.
+The channels follow the data flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - width at 165.24 um
+     - holds
+   * - luma channel
+     - 32.5 um, the side less 132.8 um
+     - the ingest's luma row buffer and the matcher's operand registers,
+       between the luma store's and the reference luma's pins
+   * - read channel
+     - 14.28 um
+     - the window stores' write and read ports and the column alignment
+   * - entry channel
+     - 31.0 um
+     - the four read-modify-write lanes between the facing banks, so the
+       loop from bank read to write-back stays inside the channel
+   * - gap band
+     - 11.8 um, growing with the side
+     - the accumulator path from the read channel down into the entry
+       channel
+   * - east strip
+     - 14.28 um
+     - the drain and the tile-stream ports, in tapped rows
+
+The ingest sits along the west ports and in the luma channel, from where it
+writes the luma store. Its 128-bit write bus to the window stores can cross
+the reference luma and u_window_store0 above M4. The matcher
+lanes spread south of the luma macros and draw the 240-bit window luma row
+and the 192-bit reference row from the luma channel's mouth. The accumulator
+reads both window stores in the read channel, the reference raw tile from
+the body on its west side, and the banks in the entry channel. The drain
+reads the banks from the entry channel and the east strip and drives the
+tile-stream ports on the east edge. The weight unit and the register block
+sit in the south-west, next to the APB ports. The reference luma stands back
+to back with u_window_store0, so the luma channel takes whatever width the
+core side leaves and no row narrower than 14 um is left between the two.
+
+Every macro lies flush with the core edge (within 2.16 um, one row step) or
+at least 14 um from it. Rows stop 1.08 um beside a macro and 2.16 um above
+and below it. Each pin edge keeps a free strip of 3 um beyond that for the
+hold buffers that its inputs need. The strips are placement blockages until
+the clock-tree stage removes them ahead of hold repair. The 4.28 um gaps
+behind the reference raw tile and behind the reference luma are too narrow
+for a tapped row, so each stays a placement blockage wherever a macro stands
+across it.
 
 .. list-table::
    :header-rows: 1
@@ -634,14 +683,36 @@ of about 3 um for the hold buffers that its inputs need.
    * - south
      - apb_*, pclk, presetn, scan_en, test_mode, scan_in[8:0], scan_out[8:0]
 
-The west edge carries 155 window-stream pins and the east edge 155 tile-stream
-pins, 1.1 um apart at most along 175 um on M4 and M6.
+The west edge carries the 155 window-stream ports and rst_n on M4, below
+the luma store, and clk within 3 um of the corner. The east edge carries the
+155 tile-stream ports on M4. The south edge carries 88 APB ports (pclk and
+presetn included) and 20 test ports on M5, west of the reference raw tile.
+No port stands in front of a macro flush with its edge. Each group is placed
+in bus order at 0.24 um, the placer's least pin distance, near the logic
+that it serves. On a 165.24 um core the window stream spans 37.2 um of the
+116.6 um left on the west edge, the tile stream 37.0 um of the east edge,
+and the south ports 25.7 um of the 82.2 um west of the reference raw tile.
 
 Signals route on M1 to M7 and may cross macros above M4. The power grid has
-M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that form the block's
-supply pins. M6 and M8 both run east to west, so narrow M7 straps (0.544 um on a
-20 um pitch) join them. The static drop is held to 2% of the supply on each rail,
-counting 1.5 mW for each 256x128 or 64x256 macro and 1.0 mW for each 128x64.
+M1 and M2 rails along the rows, M5 straps (0.12 um) and M6 straps
+(0.288 um), a VDD and VSS pair every 5.4 um, and M8 and M9 straps of 1.6 um
+that form the block's supply pins. M6 and M8 both run east to west, so
+narrow M7 straps (0.544 um) under the M9 straps join them. The M7 to M9
+straps come in pairs, VSS and then VDD 10 um on, every 20 um. The pairs are
+centred on the core, so the macros flush with the edges sit as near a pair
+as those inside:
+
+.. code-block:: text
+
+   pairs  = floor((core side - 15 um) / 20 um) + 1
+   offset = (core side - 10 um - 20 um x (pairs - 1)) / 2
+
+On a 165.24 um core this gives eight pairs, the first 7.6 um in from the
+core edge. The macros' supply pins are M4 bars across their width, which the
+M5 straps cross and join. The static drop is held to 2% of the supply on
+each rail, counting 1.5 mW for each 256x128 or 64x256 macro and 1.0 mW for
+each 128x64.
+
 
 Clock tree
 ----------
