@@ -176,66 +176,215 @@ Units and pipeline
 Planned size
 ~~~~~~~~~~~~
 
-SAD_LANES is the sizing parameter, 3 to 10. It is set once, after the first
-synthesis and placement, to the value whose projected placed count after the
-clock tree and repair comes nearest 50,000. Every lane count came out above
-that at synthesis, so SAD_LANES is 3, the nearest. The choice and its figures
-are in the sizing record under ``runs/``.
+SAD_LANES is the sizing parameter, 3 to 10. It is set to the value whose
+projected placed count after the clock tree and repair comes nearest 50,000,
+and set again whenever the units change. The choice and its figures are in
+the sizing record under ``runs/``.
 
-The architecture estimated the block at about 50,000 placed cells, from the
-unit estimates below (46,500 in all, with the matcher at five lanes). The plan
-follows the count that synthesis measures at three lanes, about 63,000 cells.
-The weight unit and the drain account for most of the difference. Function is
-neither cut nor padded to meet the estimate. The measured counts are from the
-synthesis of run full-1 (cells by unit, macros not counted). Clock-gate cells
+The architecture estimated the block at about 50,000 placed cells, from unit
+estimates of 46,500 in all with the matcher at five lanes. Release 1.1 holds
+63,043 cells at synthesis and 68,067 in the final layout, and run area-1 in
+``runs/`` counts them by unit, sub-block and class. Release 2.0 brings the
+final layout to at most 55,000 cells without cutting function. The units are
+rebuilt from that measurement, largest item first, and the counts below come
+from ``make synth`` and ``make area-units`` with one recipe. Clock-gate cells
 are counted in the unit that they gate. The clock, reset and test row holds
-the reset synchronizers and the cells that synthesis leaves at the top level,
-161 of them output port buffers.
+the reset synchronizers, the macro wrappers' gates and the cells that
+synthesis leaves at the top level, 161 of them output port buffers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 20 20 26
+   :widths: 28 18 18 18 18
 
    * - unit
      - estimate
-     - plan
-     - full-1, synthesis
-   * - ingest
-     - 3,000
-     - 4,000
-     - 4,039
+     - release 1.1, 3 lanes
+     - release 2.0, 3 lanes
+     - release 2.0, 4 lanes
    * - matcher
      - 21,000 at 5 lanes
-     - 27,400 at 3 lanes
      - 27,370
+     - 15,952
+     - 19,614
    * - weight unit
      - 4,000
-     - 14,900
      - 14,892
+     - 8,738
+     - 8,738
    * - accumulator
      - 13,000
-     - 8,700
-     - 8,723
+     - 8,722
+     - 6,695
+     - 6,686
    * - drain
      - 1,500
-     - 4,100
      - 4,068
+     - 2,081
+     - 2,081
+   * - ingest
+     - 3,000
+     - 4,041
+     - 1,757
+     - 1,784
    * - registers and APB bridge
      - 3,500
-     - 3,300
      - 3,321
+     - 1,931
+     - 1,935
    * - clock, reset and test
      - 500
-     - 600
-     - 608
-   * - total
+     - 629
+     - 464
+     - 464
+   * - total at synthesis
      - 46,500
-     - 63,000
-     - 63,021
+     - 63,043
+     - 37,618
+     - 41,302
 
-Placement adds about 3% in repair buffers and taps, and the clock tree and
-hold repair come on top. The final layout of run full-1 holds 79,291 cells,
-11,941 of them hold cells.
+The release 2.0 columns come from the recipe and RTL of the RTL freeze of
+2.0 (the README names its commit). Release 2.0 uses four lanes, which the
+sizing record chooses on the projected placed count.
+
+Area plan
+^^^^^^^^^
+
+Each change below keeps the function bit-exact to release 1.1, the window
+interval of 160 cycles, the accumulation loop, the nine macros and the gating
+list. The saving is the change of the design's cell count at synthesis when
+the change is made on its own branch, one after the other in the order of its
+unit's commits, so a saving includes some shift of the mapping in other parts
+of the same unit (up to about 1,300 cells in the weight unit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - change
+     - unit
+     - saving
+     - timing, power, gating and schedule
+   * - Synthesis maps logic with ABC's ``&nf`` under the clock period, so it
+       recovers area on every path with slack, and leaves out ABC's
+       buffering and the buffers it adds on nets with slack. Placement
+       repair buffers the nets that the wires make slow. Booth multipliers
+       stay, and so do the limits on small cells and SLVT.
+     - synthesis
+     - 10,821
+     - Measured on the release 2.0 RTL at three lanes (48,439 with the
+       release 1.1 recipe, 37,618 with this one; on release 1.1's RTL the
+       same mapping gives 44,613 against 63,043 with registers stored
+       inverted). Inverters fall from 6,727 to 3,968 and buffers from 2,277
+       to 161. Placement repair moves the worst slack at four lanes from
+       -66.6 ps to +0.14 ps. SLVT falls to about 2% at synthesis.
+   * - Each absolute difference is one subtraction and an exclusive-OR with
+       its sign. The sign's +1 enters spare carry inputs of carry-save
+       quarter and lane sums, and the lane's sign count enters the SAD add as
+       its carry.
+     - matcher
+     - 4,634
+     - No cycle added. 63 sign flip-flops join the difference, partial and
+       sum groups behind their existing gates.
+   * - The robustness products are four radix-8 partial products, selected
+       from multiples of ROBUST_GAIN. The odd multiples (3, 5 and 7 times the
+       gain) are registered once a window, with the normalizer's first step.
+     - weight unit
+     - 2,258
+     - No cycle added; the robustness port keeps its latency. The gains can
+       change only while the block is idle (DR-2), and every window after
+       frame 0 is matched before its pairs arrive, so the multiples are
+       always those of the current gain. 56 flip-flops behind the normalizer
+       gate, loaded once a window.
+   * - The luma row buffer halves shift two quarters each and share five
+       column adders.
+     - ingest
+     - 1,847
+     - No cycle added; the luma word and its write cycle are unchanged. The
+       two half gates stay.
+   * - The normalizer multiplies the held SADmin by one 4-bit digit of
+       NOISE_GAIN a cycle, lowest first, over four steps, from a sum that
+       starts at 2,048 so that the rounding comes out as before.
+     - weight unit
+     - 1,811
+     - Wt is ready eight cycles after the matcher result instead of five.
+       One clock gate is added for the step registers. Of the saving, 1,318
+       cells are the mapping of the unchanged robustness products in the
+       same unit.
+   * - The drain's output queue holds twelve beats (six slots of two beats,
+       DR-7 and DR-20) and is read through one-hot pointers.
+     - drain
+     - 1,477
+     - The bank read starts only when at most ten beats are committed, so a
+       read's two beats always fit. One gate a slot; the 11 pointer
+       flip-flops are ungated.
+   * - One 20-bit SAD adder a lane, which reads the register that its item
+       updates, or zero on a window's first update, and writes it back.
+     - matcher
+     - 1,372
+     - No cycle added. The 25 SAD registers keep one gate each.
+   * - Each of the 17 nodes of each weight table is a register group with
+       its own gate, so its flip-flops need no hold select.
+     - registers
+     - 920
+     - 32 more clock gates, each toggling its clock pin at idle; a table
+       write clocks 9 flip-flops instead of 153.
+   * - Weight bit 8 enters each entry-lane product by an OR, since a pair
+       weight is 0 to 256.
+     - accumulator
+     - 186
+     - None.
+   * - The lanes take their reference rows straight from the five slots
+       through a registered one-hot select, and the broadcast rows go.
+     - matcher
+     - 134
+     - No cycle added. 384 gated flip-flops and two gates go, 15 select
+       flip-flops join the broadcast group. A slot is rewritten no earlier
+       than two cycles after the issue of the last chunk that reads it, and
+       the lanes read it one cycle after issue.
+   * - Frame 0 writes its four pair sums (44 bits) into the reference raw
+       tile in place of 80 bits of aligned samples, so a matched window reads
+       the reference pair sums directly.
+     - accumulator
+     - 130
+     - No cycle added and the same macro accesses. The four reference pair
+       adders go.
+   * - Each robustness difference takes one subtractor, then a conditional
+       negate.
+     - accumulator
+     - 58
+     - None.
+   * - The registers' read words are ORed in parallel, since the address
+       hits are exclusive.
+     - registers
+     - 55
+     - Removes a chain of 26 gates that missed the period by 55 ps at SS
+       after placement with the recipe below.
+
+Candidates that were measured and dropped: storing registers inverted, so
+that ABC folds the inverter of the DFFHQN output into the logic before it
+(1,196 cells at three lanes), because the sign-off command's RTL check then
+finds the registers' next states different from the RTL; pure area mapping
+(``map -a``), which left chains that placement repair could not bring within
+131 ps; small xp and x1p cells, which add about 9,100 cells under the area
+mapping; synthesis without Booth multipliers (407 cells more); merging the
+matcher's difference and quarter-sum stages (matcher 21,343 to 24,497 cells, the quarter sums
+grow from 2,123 to 10,294); robustness products from two-bit digits (weight
+unit 14,883 to 16,118); one 16:1 select of node pairs in the table lookup
+(10,999 to 11,370); radix-8 pair products (11,054 to 11,355); a multiply in
+the entry lanes split in two (accumulator 8,309 to 8,703); five column adders
+for each ingest half (2,209 to 2,592). The tile-weight lookup on the
+robustness hardware was not built: switching its two 17-node tables costs
+about 150 select cells against 828 for the lookup, and it would need an
+arbiter in the robustness port.
+
+Placement, the tree, hold repair and the ECO added 5,024 cells (8.0%) to
+release 1.1, of which 1,801 hold cells, 2,420 buffers, 607 tie cells and 196
+region copies of clock gates. With the new recipe placement adds more,
+because the buffers that the mapping no longer inserts come back only where
+the wires need them. The four-lane design holds 45,224 cells after placement
+and 48,634 after the clock tree, and with the 508 cells that global route
+and the ECO added to release 1.1 it projects to about 49,100 placed cells,
+against the target of at most 55,000 (the sizing record in ``runs/``).
 
 Slot schedule
 ~~~~~~~~~~~~~
@@ -303,8 +452,11 @@ which carry fewer items. There is one set of 25 SAD accumulators. Group
 ``dy`` is final after window row ``17 + dy`` and is first updated by the next
 window at row ``2 + dy``, 40 cycles later at full rate. Each group is
 therefore folded into a running minimum as soon as it is final, and ``SAD(0,0)``
-is kept for the tie rule. The best displacement is known about cycle 12 of
-slot ``k+1`` and ``Wt`` about eight cycles later.
+is kept for the tie rule. The normalizer multiplies SADmin by one 4-bit
+digit of NOISE_GAIN a cycle over four cycles, so ``Wt`` follows eight cycles
+after the matcher's result (five in release 1.1). The table below gives the
+cycles of slot ``k+1`` measured in the workload run, the same for every
+matched window.
 
 The accumulator works on window ``k`` in slot ``k+1``. It reads one 128-bit
 word of window store ``k mod 2`` a cycle, four words a raw row and 128 words a
@@ -314,19 +466,50 @@ window, and the column alignment emits one group of eight aligned samples
 loop is the bank read, one register, the 25-bit and 14-bit adds and the write,
 three cycles from address to write-back. Row ``y + 2`` reads an entry eight
 cycles after row ``y`` first wrote it, so no forwarding is needed. The window
-store reads end by about cycle 150, before ingest of window ``k+2`` writes the
-same buffer.
+store reads end before ingest of window ``k+2`` writes the same buffer, and
+every change between the final SADs and the first read takes from that
+margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of window ``k``, in slot ``k+1``
+     - release 1.1
+     - release 2.0
+   * - matcher result (best displacement and SADmin)
+     - 21
+     - MATCH_20
+   * - ``Wt`` ready
+     - 26
+     - WT_20
+   * - first window-store read
+     - 28
+     - FIRST_20
+   * - last window-store read
+     - 155
+     - LAST_20
+   * - first write of window ``k+2`` to that store
+     - 161
+     - 161
+   * - spare cycles
+     - 5
+     - SPARE_20
+
+The frame 0 pass reads its window store from cycle 5 to cycle 132 of the
+slot after its own when the tile starts on an idle block.
 
 Frame 0 fills the reference stores on its own pass. The matcher copies luma
 rows 2 to 17 (columns 2 to 17) into the reference luma, and the accumulator
-writes the aligned tile's samples into the reference raw tile. Neither store is
+writes the four pair sums of each aligned group into the reference raw tile,
+which a matched window reads as its reference pairs. Neither store is
 read by frame 0, and both are split by tile parity, so a new tile's reference
 never overwrites one still in use.
 
 The drain starts when the last window of a tile has been processed, whether it
 was accepted, rejected or dropped. It reads the four entries at one address
 from the four banks, on cycles when the accumulator does not use the read
-ports, into an output FIFO of 16 beats, and sends two beats for each read.
+ports, into an output FIFO of twelve beats, and sends two beats for each
+read. A read starts only while at most ten beats are committed.
 Each bank holds two tiles. The accumulator stalls only when a write of tile
 ``t+2`` would reach an address that the drain of tile ``t`` has not yet read,
 and ingest then holds s_win_tready low when its buffers fill.
@@ -406,7 +589,8 @@ timing is derated by 10%, and every figure that rests on them is an estimate.
      - 16 reads, or 16 writes on frame 0
    * - u_ref_raw
      - fakeram_256x128
-     - frame 0 aligned tile, 80 bits, address ``{tile parity, y, g}``
+     - frame 0 pair sums of the aligned tile, four of 11 bits, address
+       ``{tile parity, y, g}``
      - 128 reads, or 128 writes on frame 0
    * - u_acc_bank0 to u_acc_bank3
      - fakeregfile_128x64
@@ -468,7 +652,8 @@ Clocks are gated through one wrapper around an ASAP7 ICGx4 cell, with the
 test enable on scan_en and the domain's reset in the enable. There is a gate
 for each SAD lane, each pipeline stage, each half of the ingest's luma row
 buffer, each accumulator entry lane and each register group written over APB.
-At least 90% of flip-flops are behind a gate. Operand registers of a lane or a
+Each of the 17 nodes of each weight table is a register group of its own, so
+a table write clocks only the node's nine flip-flops. At least 90% of flip-flops are behind a gate. Operand registers of a lane or a
 multiplier load only when their result is used, so an unused item slot, an
 idle lane or a rejected frame leaves the adders and multipliers still. At idle
 only the control counters, the synchronizers and the clock tree above the
