@@ -3,7 +3,7 @@
 module dianthus
   import dianthus_pkg::*;
 #(
-  parameter int SAD_LANES = 3
+  parameter int SAD_LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
