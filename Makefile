@@ -76,7 +76,7 @@ FLOORPLAN_INPUTS = $(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan_replac
 	flow/pdn.tcl flow/checks.tcl
 floorplan: $(FLOORPLAN_DB)
 $(STAMP_DIR)/floorplan: $(NETLIST) FORCE
-	@+$(call stamp,$@,$(FLOORPLAN_INPUTS),)
+	@+$(call stamp,$@,$(FLOORPLAN_INPUTS),$(if $(CORE_SIDE),CORE_SIDE=$(CORE_SIDE)))
 $(FLOORPLAN_DB): $(STAMP_DIR)/floorplan $(NETLIST)
 	@$(call run_stage,2_floorplan,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/floorplan.tcl)
 
