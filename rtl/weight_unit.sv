@@ -118,12 +118,9 @@ module weight_unit (
 
   // Multiply by one gain nibble a cycle, lowest first
   // Each step keeps the sum above its four lowest bits, which later steps cannot change, so the fourth sum is
-  // rhu(SADmin * NOISE_GAIN / 2^12) itself.
-  assign gain_digit = ({4{step_valid[0]}} & noise_gain[3:0])
-                    | ({4{step_valid[1]}} & noise_gain[7:4])
-                    | ({4{step_valid[2]}} & noise_gain[11:8])
-                    | ({4{step_valid[3]}} & noise_gain[15:12]);
-  assign step_sum   = 24'(partial) + sad_held * gain_digit;
+  // rhu(SADmin * NOISE_GAIN / 2^12) itself. The nibble of each step is registered a cycle ahead, so that the
+  // product starts from a local register rather than from the gain register across the block.
+  assign step_sum = 24'(partial) + sad_held * gain_digit;
 
   clock_gate u_step_gate (
     .clk     (clk),
@@ -135,6 +132,16 @@ module weight_unit (
 
   always_ff @(posedge step_clk) begin
     partial <= match_valid ? 20'd2048 : step_sum[23:4];
+
+    if (match_valid) begin
+      gain_digit <= noise_gain[3:0];
+    end else if (step_valid[0]) begin
+      gain_digit <= noise_gain[7:4];
+    end else if (step_valid[1]) begin
+      gain_digit <= noise_gain[11:8];
+    end else begin
+      gain_digit <= noise_gain[15:12];
+    end
   end
 
   // Saturate the level at 4095
