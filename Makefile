@@ -116,6 +116,15 @@ $(STAMP_DIR)/cts: $(PLACE_DB) FORCE
 $(CTS_DB): $(STAMP_DIR)/cts $(PLACE_DB)
 	@$(call run_stage,4_cts,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/cts.tcl)
 
+# Clock tree slew on the placement estimate
+# Clock-pin slew of the gates, flip-flops and macros, and the gates' test-enable slew, at one corner a session.
+TREE_REPORTS = $(REPORT_DIR)/4_cts_tree_tt.txt $(REPORT_DIR)/4_cts_tree_ss.txt
+.PHONY: tree-reports
+tree-reports: $(TREE_REPORTS)
+$(REPORT_DIR)/4_cts_tree_%.txt: $(CTS_DB) flow/setup.tcl flow/tree_reports.tcl $(SDC)
+	@REPORT_CORNER=$* REPORT_DB=$(CTS_DB) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/tree_reports.tcl 2>&1 | \
+		tee $@.log | sed -n '/^tree:/p' > $@.new && test -s $@.new && mv $@.new $@ && cat $@
+
 # Global routing
 export GRT_DB = $(FLOW_DIR)/5_1_grt.odb
 GRT_INPUTS = $(CTS_DB) flow/setup.tcl flow/global_route.tcl flow/checks.tcl $(SDC)
