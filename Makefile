@@ -134,6 +134,17 @@ $(STAMP_DIR)/global_route: $(CTS_DB) FORCE
 $(GRT_DB): $(STAMP_DIR)/global_route $(CTS_DB)
 	@$(call run_stage,5_1_grt,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/global_route.tcl)
 
+# Slack of each mode after global route, on the placement estimate
+# The flow's own global-route figures are for the functional mode on the router's wires. These give setup at SS
+# and hold at FF in both modes, one session each.
+GRT_SLACK = $(foreach mode,func shift,$(REPORT_DIR)/5_1_grt_slack_$(mode)_ss.txt $(REPORT_DIR)/5_1_grt_slack_$(mode)_ff.txt)
+.PHONY: grt-slack
+grt-slack: $(GRT_SLACK)
+$(REPORT_DIR)/5_1_grt_slack_%.txt: $(GRT_DB) flow/setup.tcl flow/mode_slack.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
+	@REPORT_MODE=$(firstword $(subst _, ,$*)) REPORT_CORNER=$(lastword $(subst _, ,$*)) REPORT_DB=$(GRT_DB) \
+		$(OPENROAD) -no_init -threads $(THREADS) -exit flow/mode_slack.tcl > $@.new 2>&1 && \
+		grep -q '^slack:' $@.new && mv $@.new $@ && sed -n '/^slack:/p' $@
+
 # Detailed routing
 export ROUTE_DB = $(FLOW_DIR)/5_2_route.odb
 ROUTE_INPUTS = $(GRT_DB) flow/setup.tcl flow/detail_route.tcl
