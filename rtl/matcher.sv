@@ -343,8 +343,12 @@ module matcher #(
   assign last_chunk     = chunk == last_chunk_of(row);
 
   // A window cut short ends once no reference read is in flight
+  // It can also follow the window before it by only a few cycles, while the normalizer needs four cycles a
+  // result, so it waits until that window's finish has left the first four stages. Results are then at least
+  // five cycles apart.
   assign window_cut = state == MATCH && !row_started && window_ended && rows_written <= row;
-  assign cut_end    = window_cut && !ref_pending && !ref_arrive;
+  assign cut_end    = window_cut && !ref_pending && !ref_arrive
+                   && !stage_finish[0] && !stage_finish[1] && !stage_finish[2] && !stage_finish[3];
   assign window_end = issue && last_chunk && row == 5'd19 || cut_end;
 
   assign row_after     = issue && last_chunk ? row + 5'd1 : row;
