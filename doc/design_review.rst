@@ -221,7 +221,9 @@ plan.
        steps, or the tile-weight lookup on the robustness hardware while it
        is idle, fits.
      - the locked workload at 160 cycles a window; the schedule table of the
-       specification
+       specification, which gives the measured last read (cycle 155 in
+       release 1.1, 154 in release 2.0 at four lanes) in place of the
+       estimate of about 148 (DR-23)
    * - DR-20
      - A drain queue cut to the handshake's two beats carries at most 112
        beats a slot of one-frame tiles against 128, because the frame 0 pass
@@ -241,6 +243,75 @@ plan.
      - the synthesis report's SLVT share and scripts/gating_share.py on each
        synthesized netlist of the plan; scripts/slvt_share.py on each placed
        run
+   * - DR-22
+     - At full rate a matched frame 1 is followed by a frame 2 of the same tag
+       whose TLAST comes on one of its first six beats. The matcher cuts
+       frame 2 within three cycles of frame 1's end, and the two results
+       reach the four-step normalizer three cycles apart. The second
+       reseeds the sum in the middle of the first one's steps, so frame 1
+       is accumulated with a Wt of 128 instead of 248 and the weight unit's
+       step assertion fails. Release 1.1's pipelined product took a result
+       every cycle.
+     - high
+     - A window cut short ends only once the finish of the window before it
+       has left the first four stages of the matcher, so results are at
+       least five cycles apart (the specification, section Unit
+       boundaries). A cut window's result is never used.
+     - not the locked bench, which has no such case and cannot gain one in
+       this release; the weight unit's assertion in every bench run; a probe
+       bench outside the project with a matched frame 1 and a frame 2 of 1
+       to 8 beats and of 160, at SAD_LANES 3, 4 and 10: before the fix the
+       assertion fails for 3 and 6 beats, after it frame 1's Wt is 248 in
+       every case
+   * - DR-23
+     - The slot schedule table of the area plan was left without the release
+       2.0 figures, its spare-cycle count was one too high, and the
+       architecture's budget (last read about cycle 148) does not match the
+       measured cycle 155 of release 1.1.
+     - medium
+     - The table gives the measured cycles at three and four lanes and the
+       margin as 159 less the last read, since the next window's first beat
+       is accepted in the cycle after the buffer's release. At three lanes
+       one cycle is left. The schedule model's last-issue cycles are marked
+       as not checked against the measurement.
+     - a simulation of the locked workload run with a probe that prints
+       each step, at three and four lanes; the workload at 160 cycles a
+       window in every bench run
+   * - DR-24
+     - The idle ratio is not projected for release 2.0. The table nodes' 32
+       gates and the normalizer's step gate toggle their clock pins at idle,
+       the drain queue's 22 pointer and count flip-flops are ungated, and
+       full load falls with the cell count, so idle rises toward 15% of full
+       load.
+     - low
+     - The specification's Power intent says so and names the lever (the
+       tables back to two gates with a hold select, 920 cells). The ratios
+       are measured on the first routed 2.0 layout.
+     - scripts/power_ratios.py on the idle, half-rate and workload runs of the
+       first routed 2.0 layout (not run in this part)
+   * - DR-25
+     - The Floorplan section was drawn for a 165.24 um core and gave 171.9 um
+       for 7,000 um2 of cells, where the rule gives 169.56 um.
+     - low
+     - The section is drawn for the freeze netlist's 170.10 um core, with its
+       positions, channels, pin room and strap offset.
+     - flow/check_floorplan.py on the placement of run area-3
+   * - DR-26
+     - The lanes now read the reference rows straight from the five slots,
+       960 bits to every lane's operand registers, and neither the Floorplan
+       nor the timing budget says where they sit, for a saving of 134 cells.
+     - low
+     - The Floorplan section says that the slot bits fan out to every lane
+       and points to the congestion and slack of run area-3.
+     - congestion map and setup slack of run area-3 against release 1.1
+   * - DR-27
+     - Several figures of the area plan were given at three lanes: 15 select
+       and 63 sign flip-flops, where four lanes have 20 and 84, and 11
+       ungated queue pointers, where the RTL has 18 one-hot pointer
+       flip-flops and a 4-bit count.
+     - low
+     - The plan gives them per lane and as the RTL has them.
+     - scripts/gating_share.py on the synthesized netlist of run area-3
 
 Checked and found sound by the review: the widths of S, N, SAD and the pair
 weight; the pair-to-entry and bank mapping and the eight-cycle reuse against a
@@ -250,3 +321,15 @@ before the buffer is rewritten; the reference stores' parity across one-, two-
 and 16-frame tiles; the outline at 54%; the edge pin counts; the port budgets;
 the static drop; the idle and half-rate ratios; the SLVT share; scan with
 synchronous resets.
+
+Checked and found sound by the review of the area plan: the normalizer's
+four steps give exactly rhu(SADmin x NOISE_GAIN / 2^12) with no overflow of
+the 24-bit sum; the robustness gain multiples are reloaded with every matcher
+result, before any pair of that window arrives; one SAD adder a lane with
+one writer a register and a zero load on a window's first update; the slot
+reuse, with a cycle of margin between a lane's read and the slot's rewrite;
+the frame 0 pair sums by tile parity, written before a matched pass reads
+them; one-frame, 16-frame, early-closed and rejected tiles; the twelve-beat
+queue under back-pressure, with no deadlock; every new register reset or
+reloaded before use, and every new gate with reset and scan_en in its
+enable; the pin counts and pitch of each edge.

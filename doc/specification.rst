@@ -283,8 +283,8 @@ of the same unit (up to about 1,300 cells in the weight unit).
        its carry.
      - matcher
      - 4,634
-     - No cycle added. 63 sign flip-flops join the difference, partial and
-       sum groups behind their existing gates.
+     - No cycle added. 21 sign flip-flops a lane (84 at four lanes) join the
+       difference, partial and sum groups behind their existing gates.
    * - The robustness products are four radix-8 partial products, selected
        from multiples of ROBUST_GAIN. The odd multiples (3, 5 and 7 times the
        gain) are registered once a window, with the normalizer's first step.
@@ -315,8 +315,9 @@ of the same unit (up to about 1,300 cells in the weight unit).
      - drain
      - 1,477
      - The bank read starts only when at most ten beats are committed, so a
-       read's two beats always fit. One gate a slot; the 11 pointer
-       flip-flops are ungated.
+       read's two beats always fit. One gate a slot; the 18 one-hot pointer
+       flip-flops and the 4-bit count are ungated (12 flip-flops in release
+       1.1).
    * - One 20-bit SAD adder a lane, which reads the register that its item
        updates, or zero on a window's first update, and writes it back.
      - matcher
@@ -337,8 +338,8 @@ of the same unit (up to about 1,300 cells in the weight unit).
        through a registered one-hot select, and the broadcast rows go.
      - matcher
      - 134
-     - No cycle added. 384 gated flip-flops and two gates go, 15 select
-       flip-flops join the broadcast group. A slot is rewritten no earlier
+     - No cycle added. 384 gated flip-flops and two gates go, five select
+       flip-flops a lane join the broadcast group. A slot is rewritten no earlier
        than two cycles after the issue of the last chunk that reads it, and
        the lanes read it one cycle after issue.
    * - Frame 0 writes its four pair sums (44 bits) into the reference raw
@@ -455,8 +456,8 @@ therefore folded into a running minimum as soon as it is final, and ``SAD(0,0)``
 is kept for the tie rule. The normalizer multiplies SADmin by one 4-bit
 digit of NOISE_GAIN a cycle over four cycles, so ``Wt`` follows eight cycles
 after the matcher's result (five in release 1.1). The table below gives the
-cycles of slot ``k+1`` measured in the workload run, the same for every
-matched window.
+cycles of slot ``k+1`` measured in simulation of the workload run, the same
+for every matched window.
 
 The accumulator works on window ``k`` in slot ``k+1``. It reads one 128-bit
 word of window store ``k mod 2`` a cycle, four words a raw row and 128 words a
@@ -474,29 +475,41 @@ margin.
    :header-rows: 1
 
    * - step of window ``k``, in slot ``k+1``
-     - release 1.1
-     - release 2.0
+     - release 1.1, 3 lanes
+     - release 2.0, 3 lanes
+     - release 2.0, 4 lanes
    * - matcher result (best displacement and SADmin)
      - 21
-     - MATCH_20
+     - 21
+     - 17
    * - ``Wt`` ready
      - 26
-     - WT_20
+     - 29
+     - 25
    * - first window-store read
      - 28
-     - FIRST_20
-   * - last window-store read
+     - 31
+     - 27
+   * - last window-store read ``L``
      - 155
-     - LAST_20
-   * - first write of window ``k+2`` to that store
-     - 161
-     - 161
-   * - spare cycles
+     - 158
+     - 154
+   * - spare cycles, ``159 - L``
+     - 4
+     - 1
      - 5
-     - SPARE_20
+
+The window store is released in the cycle of its last read, s_win_tready
+rises in the next, and window ``k+2``'s first beat is accepted then, so a slot
+of 160 cycles needs ``L`` at most 159. At three lanes, the smallest lane
+count, one cycle is left, so any later change between the final SADs and the
+first read must fit in it. The table of sub-cycles above comes from the
+schedule model, and its last-issue cycles have not been checked against
+these measured cycles.
 
 The frame 0 pass reads its window store from cycle 5 to cycle 132 of the
-slot after its own when the tile starts on an idle block.
+slot after its own when the tile starts on an idle block, and from cycle 13
+to cycle 140 when it follows a 16-frame tile (release 1.1: 14 to 141).
 
 Frame 0 fills the reference stores on its own pass. The matcher copies luma
 rows 2 to 17 (columns 2 to 17) into the reference luma, and the accumulator
@@ -537,7 +550,11 @@ the clk domain.
        the window has ended
    * - matcher result
      - matcher, weight unit, accumulator
-     - for each window in match mode: ``d`` and ``SADmin``, then ``Wt``
+     - for each window in match mode: ``d`` and ``SADmin``, then ``Wt``;
+       two results are at least five cycles apart, since the normalizer
+       takes four;
+       two results are at least five cycles apart, since the normalizer
+       takes four
    * - end queue, 4 deep
      - ingest, accumulator
      - pushed at the end of every window and for a close without a window:
@@ -678,6 +695,13 @@ gates toggle.
 Standard-cell power is total power less the macros'. All three come from the
 final netlist with extracted parasitics by the sign-off power engine.
 
+Release 2.0 keeps the clock load that toggles at idle and adds to it: the
+weight tables' 34 gates (two in release 1.1) and the normalizer's step gate
+toggle their clock pins, and the drain queue's 18 one-hot pointer
+flip-flops and 4-bit count are ungated. Full load falls with the cell count,
+so the idle ratio rises toward its 15% limit. If it passes the limit, the
+tables go back to two gates with a hold select, which costs 920 cells.
+
 Macro clocks
 ~~~~~~~~~~~~
 
@@ -734,23 +758,25 @@ with scan flops and the macros fill 54% of it:
    core side = sqrt((cell area + 8,449 um2) / 0.54)
 
 The side is rounded up to a whole number of 0.54 um steps. With 6,000 to
-7,000 um2 of cells this gives 163.6 to 171.9 um. The arrangement below is
-drawn for a 165.24 um core and is set from the core edges by script, so it
-holds for any side from 158 to 172 um. Below 166 um the bank stack no longer
+7,000 um2 of cells this gives 163.62 to 169.56 um. The release 2.0 netlist
+has 7,109.1 um2 of cells with scan flip-flops, so its core is 170.10 um on a
+side (28,934 um2, 53.8% filled) and its die 174.42 um (30,422 um2). The
+arrangement below is drawn for that core and is set from the core edges by
+script, so it holds for any side from 158 to 172 um. Below 166 um the bank stack no longer
 fits 14 um clear of the south edge under the window stores, which is why the
 banks and the reference raw tile stand flush with the south edge.
 
 .. code-block:: text
 
-   165 +-----------+-------------+-----------+-+------+-----+------+------+
+   170 +-----------+-------------+-----------+-+------+-----+------+------+
        | LUMA      |    luma     |     RLUMA | | WS0  |read | WS1  |      |
        | MY     >  |   channel   |  <     R0 |#| MY > |chan.|< R0  | east |
        |           |   (ingest)  |           |#|      |     |      | strip|
-   117 +-----------+             +-----------+-+      |     |      |      |
+   123 +-----------+             +-----------+-+      |     |      |      |
        |                                       |      |     |      |      |
        |  ingest       matcher lanes           |      |     |      |      |
     84 |                         +-------+     |      |     |      |      |
-    80 |                         | RRAW  |#----+------+     +------+      |
+       |                         | RRAW  |#----+------+     +------+      |
        |                         | <  R0 |#      gap band                 |
     68 |                         |       |#+------+          +------+     |
        |                         |       |#| ACC2 |  entry   | ACC0 |     |
@@ -769,7 +795,7 @@ so with R0 (pins west) or MY (pins east) it faces a neighbour only across a
 vertical channel. The floorplan script finds each macro by its instance name
 and places it from the core edges and from its neighbours, rounding x to the
 site and y down to the 2.16 um step of the rows and M4 tracks. The table
-gives the lower-left corners from the core origin on a 165.24 um core.
+gives the lower-left corners from the core origin on the 170.10 um core.
 
 .. list-table::
    :header-rows: 1
@@ -779,31 +805,31 @@ gives the lower-left corners from the core origin on a 165.24 um core.
      - orientation
      - set by
    * - u_luma_store
-     - 0, 116.64
+     - 0, 123.12
      - MY
      - flush with the west and north edges
    * - u_ref_luma
-     - 65.718, 116.64
+     - 70.578, 123.12
      - R0
      - back to back with u_window_store0 across 4.28 um
    * - u_window_store0
-     - 103.248, 79.92
+     - 108.108, 84.24
      - MY
      - the read channel, 14.28 um, west of u_window_store1
    * - u_window_store1
-     - 134.244, 79.92
+     - 139.104, 84.24
      - R0
      - flush with the north edge, 14.28 um in from the east edge
    * - u_acc_bank2, u_acc_bank3
-     - 103.248, 34.56 and 103.248, 0
+     - 108.108, 34.56 and 108.108, 0
      - MY
      - under u_window_store0, bank 3 flush with the south edge
    * - u_acc_bank0, u_acc_bank1
-     - 142.614, 34.56 and 142.614, 0
+     - 147.474, 34.56 and 147.474, 0
      - R0
      - under u_window_store1, bank 1 flush with the south edge
    * - u_ref_raw
-     - 82.242, 0
+     - 87.102, 0
      - R0
      - flush with the south edge, back to back with the bank column
 
@@ -813,10 +839,10 @@ The channels follow the data flow:
    :header-rows: 1
 
    * - channel
-     - width at 165.24 um
+     - width at 170.10 um
      - holds
    * - luma channel
-     - 32.5 um, the side less 132.8 um
+     - 37.3 um, the side less 132.8 um
      - the ingest's luma row buffer and the matcher's operand registers,
        between the luma store's and the reference luma's pins
    * - read channel
@@ -827,7 +853,7 @@ The channels follow the data flow:
      - the four read-modify-write lanes between the facing banks, so the
        loop from bank read to write-back stays inside the channel
    * - gap band
-     - 11.8 um, growing with the side
+     - 16.1 um, growing with the side
      - the accumulator path from the read channel down into the entry
        channel
    * - east strip
@@ -838,7 +864,10 @@ The ingest sits along the west ports and in the luma channel, from where it
 writes the luma store. Its 128-bit write bus to the window stores can cross
 the reference luma and u_window_store0 above M4. The matcher
 lanes spread south of the luma macros and draw the 240-bit window luma row
-and the 192-bit reference row from the luma channel's mouth. The accumulator
+from the luma channel's mouth. Each lane loads its reference operand straight
+from the five 192-bit slots of the reference row bank, so the 960 slot bits
+fan out to every lane's operand registers; run area-3 under ``runs/`` gives
+the congestion and slack that follow. The accumulator
 reads both window stores in the read channel, the reference raw tile from
 the body on its west side, and the banks in the entry channel. The drain
 reads the banks from the entry channel and the east strip and drives the
@@ -874,9 +903,9 @@ the luma store, and clk within 3 um of the corner. The east edge carries the
 presetn included) and 20 test ports on M5, west of the reference raw tile.
 No port stands in front of a macro flush with its edge. Each group is placed
 in bus order at 0.24 um, the placer's least pin distance, near the logic
-that it serves. On a 165.24 um core the window stream spans 37.2 um of the
-116.6 um left on the west edge, the tile stream 37.0 um of the east edge,
-and the south ports 25.7 um of the 82.2 um west of the reference raw tile.
+that it serves. On the 170.10 um core the window stream spans 37.2 um of the
+121.0 um left on the west edge, the tile stream 37.0 um of the east edge,
+and the south ports 25.7 um of the 87.1 um west of the reference raw tile.
 
 Signals route on M1 to M7 and may cross macros above M4. The power grid has
 M1 and M2 rails along the rows, M5 straps (0.12 um) and M6 straps
@@ -892,8 +921,9 @@ as those inside:
    pairs  = floor((core side - 15 um) / 20 um) + 1
    offset = (core side - 10 um - 20 um x (pairs - 1)) / 2
 
-On a 165.24 um core this gives eight pairs, the first 7.6 um in from the
-core edge. The macros' supply pins are M4 bars across their width, which the
+On the 170.10 um core this gives eight pairs, the first 10.0 um in from the
+core edge, since the script rounds the offset to 0.1 um. The macros'
+supply pins are M4 bars across their width, which the
 M5 straps cross and join. The static drop is held to 2% of the supply on
 each rail, counting 1.5 mW for each 256x128 or 64x256 macro and 1.0 mW for
 each 128x64.
