@@ -134,6 +134,15 @@ $(STAMP_DIR)/global_route: $(CTS_DB) FORCE
 $(GRT_DB): $(STAMP_DIR)/global_route $(CTS_DB)
 	@$(call run_stage,5_1_grt,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/global_route.tcl)
 
+# Setup of each mode after placement, with ideal clocks
+PLACE_SLACK = $(REPORT_DIR)/3_place_slack_func_ss.txt $(REPORT_DIR)/3_place_slack_shift_ss.txt
+.PHONY: place-slack
+place-slack: $(PLACE_SLACK)
+$(REPORT_DIR)/3_place_slack_%.txt: $(PLACE_DB) flow/setup.tcl flow/mode_slack.tcl flow/constraints/func.sdc flow/constraints/shift.sdc
+	@REPORT_IDEAL=1 REPORT_MODE=$(firstword $(subst _, ,$*)) REPORT_CORNER=$(lastword $(subst _, ,$*)) \
+		REPORT_DB=$(PLACE_DB) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/mode_slack.tcl > $@.new 2>&1 && \
+		grep -q '^slack:' $@.new && mv $@.new $@ && sed -n '/^slack:/p' $@
+
 # Slack of each mode after global route, on the placement estimate
 # The flow's own global-route figures are for the functional mode on the router's wires. These give setup at SS
 # and hold at FF in both modes, one session each.
