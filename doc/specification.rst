@@ -199,18 +199,18 @@ synthesis leaves at the top level, 161 of them output port buffers.
    * - unit
      - estimate
      - release 1.1, 3 lanes
-     - release 2.0, 3 lanes
-     - release 2.0, 4 lanes
+     - release 2.0, 3 lanes (44a948f)
+     - release 2.0, 4 lanes (freeze)
    * - matcher
      - 21,000 at 5 lanes
      - 27,370
      - 15,952
-     - 19,614
+     - 20,045
    * - weight unit
      - 4,000
      - 14,892
      - 8,738
-     - 8,738
+     - 9,190
    * - accumulator
      - 13,000
      - 8,722
@@ -240,11 +240,14 @@ synthesis leaves at the top level, 161 of them output port buffers.
      - 46,500
      - 63,043
      - 37,618
-     - 41,302
+     - 42,185
 
-The release 2.0 columns come from the recipe and RTL of the RTL freeze of
-2.0 (the README names its commit). Release 2.0 uses four lanes, which the
-sizing record chooses on the projected placed count.
+The three-lane column comes from commit 44a948f, before the last two fixes
+of the freeze (DR-22 and the normalizer's nibble register), and the
+four-lane column from the RTL freeze of 2.0, which the README names. The
+mapping moves a few hundred cells between runs of one unit as the rest of
+the netlist changes. Release 2.0 uses four lanes, which the sizing record
+chooses on the projected placed count.
 
 Area plan
 ^^^^^^^^^
@@ -382,10 +385,11 @@ Placement, the tree, hold repair and the ECO added 5,024 cells (8.0%) to
 release 1.1, of which 1,801 hold cells, 2,420 buffers, 607 tie cells and 196
 region copies of clock gates. With the new recipe placement adds more,
 because the buffers that the mapping no longer inserts come back only where
-the wires need them. The four-lane design holds 45,224 cells after placement
-and 48,634 after the clock tree, and with the 508 cells that global route
-and the ECO added to release 1.1 it projects to about 49,100 placed cells,
-against the target of at most 55,000 (the sizing record in ``runs/``).
+the wires need them. The frozen four-lane design holds 46,325 cells after
+placement, 49,869 after the clock tree and 50,214 after global route, and
+with the 94 cells that release 1.1's ECO added it projects to about 50,300
+placed cells, against the target of at most 55,000 (run area-3 in
+``runs/``).
 
 Slot schedule
 ~~~~~~~~~~~~~

@@ -280,3 +280,58 @@ is the standard-cell area of the placed design, without taps and macros.
      - 68,067
      - 9,431
      - release-1.1.rst
+   * - recipe-1
+     - flow/synth.tcl variants on 6d38cbe's RTL, placed at 3 threads
+     - placement of each promising variant; the RTL check on v12
+     - -131.1 to +0.60 after repair
+     -
+     -
+     - not run
+     - not run
+     - 44,613 to 63,043 at synthesis
+     -
+     - recipe-1.rst
+   * - outline-1
+     - 5d5cfc8 and 00f7d13 on release 1.1's netlist, CORE_SIDE=165, 4 threads
+     - global route (63% utilization)
+     - -0.2
+     -
+     - +4.4
+     - 0
+     - not run
+     - release 1.1's netlist
+     -
+     - outline-1.rst
+   * - lanes-3, lanes-4, lanes-5
+     - 44a948f's RTL at SAD_LANES 3, 4 and 5, 4 threads
+     - clock tree
+     - +0.2, +0.1, +0.3
+     -
+     - +4.9, +4.2, +5.0
+     - not run
+     - not run
+     - 44,345, 48,634, 47,905 after the tree
+     -
+     - sizing.rst
+   * - area-2
+     - 44a948f with the grid of 00f7d13, 8 threads
+     - global route
+     - -10.8
+     - -51.8
+     - +8.0
+     - 0
+     - not run
+     - 49,133
+     - 8,003
+     - area-2.rst
+   * - area-3
+     - a34de05, the RTL freeze of 2.0, 8 threads
+     - global route
+     - +0.9
+     - 0.0
+     - +7.7
+     - 0
+     - not run
+     - 50,214
+     - 8,085
+     - area-3.rst

@@ -22,6 +22,17 @@ and runs/signoff.csv. Release 1.0.1 (commit 58234e8) stays buildable from
 its own commit. The placed size stays open in signoff/pending (68,067 cells
 against the architecture's estimate of about 50,000).
 
+**Release 2.0** is in progress on main and is not signed off. It recovers
+area without cutting function: the units are rebuilt from the measurement of
+run area-1, the synthesis recipe maps for area under the clock period,
+SAD_LANES is 4, and the outline shrinks to a 170.10 um core. Its RTL is
+frozen (section RTL freeze), and the layout has been taken through the clock
+tree and global route (run area-3). Closure, sign-off and the release come
+next, once the new outline is in the locked limits; until then `make
+signoff` on main fails the locked outline goal of release 1.1. The
+figures of the next section are release 1.1's, and section Release 2.0
+gives what 2.0 has reached.
+
 ## Releases
 
 | version | commit | sign-off run | what changed | open |
@@ -75,6 +86,34 @@ targets of this release.
 The power figures by load and macro master, with the activity behind each,
 are in doc/integration.rst, section Power.
 
+## Release 2.0
+
+The RTL freeze of 2.0 has been taken through the clock tree and global
+route. The figures are from run area-3 (runs/area-3.rst) on commit a34de05,
+with the bench figures from the same RTL; nothing of 2.0 is routed in detail
+or signed off yet.
+
+![Placed block of release 2.0, run area-3](runs/area-3-place-layout.png)
+
+| item | target of this part | reached | run |
+|---|---|---|---|
+| cells at synthesis | the plan of the specification, section Planned size | 42,185 (63,043 in release 1.1): matcher 20,045, weight unit 9,190, accumulator 6,686, drain 2,081, ingest 1,784, registers and bridge 1,935 | area-3, `make area-units` |
+| placed cells | at most 55,000, projected after the tree, hold and ECO | 50,214 after global route, about 50,300 with release 1.1's ECO share | area-3, flow/stage_cells.py |
+| SAD_LANES | the count in 3 to 10 projected nearest 50,000 | 4 (about 49,100 projected against 48,400 at five lanes and 44,900 at three) | runs/sizing.rst |
+| function | the locked bench on the RTL and the synthesized netlist | 16 of 16 bench items, 160 cycles a window; 12 gate-level runs on the synthesized netlist from three random starts and from all ones; `make bench-lanes` 160 at 5 and 10 lanes | signoff `bench`, `gatesim` (its final-netlist item cannot run yet) |
+| coverage and mutants | 90% of lines and branches; the draw with the locked bench | 99.8% lines, 98.5% branches; 28 of 30 and 18 of 20, four survivors listed in tb/README.rst | signoff `coverage`, `mutants` |
+| equivalence | the RTL check on a placed database of the recipe | passes on the four-lane placement of commit 44a948f (109 of 30,108 points on random cycles) | runs/recipe-1.rst |
+| outline | 54% at the floorplan, near-square | 170.10 um core (28,934 um2), 53.8%; die 174.42 um (30,422 um2) | area-3, scripts/utilization.py |
+| floorplan and scan | the floorplan check, and its failure on the bad layout | every item passes; the bad layout fails | area-3, `make check-floorplan`, `make check-floorplan-fails` |
+| placed setup at SS | within 50 ps of the period in both modes | +1.8 ps (functional), +6,718.1 ps (shift), ideal clocks | area-3, `make place-slack` |
+| clock insertion and skew | 350 ps and 80 ps over every sink with the 13 macro pins, at SS and FF | clk 348.0 and 47.4 ps at SS, 242.5 and 43.4 ps at FF | area-3, scripts/clock_tree.py |
+| register clock-pin slew | 60 ps at TT, not thinner than release 1.1 | 45.1 ps on the placement estimate (release 1.1's tree: 50.6 ps on the same estimate) | area-3, `make tree-reports` |
+| test-enable slew | 250 ps at SS | 84.2 ps | area-3, `make tree-reports` |
+| global route | no overflow; setup at SS in both modes; hold counted | overflow 0; setup +0.9 ps (functional), +6,809.9 ps (shift); hold +7.7 ps at FF, 2,279 hold cells | area-3 |
+| SLVT and gating share | at most 28%; at least 90% | 1.5% placed; 95.92% (9,036 of 9,420) | area-3 |
+| power at TT | at most 15.20, 38.36 and 60.00 mW; both ratios | not measured yet (DR-24) | |
+| static drop | 2% on each rail | not measured yet | |
+
 ## RTL freeze
 
 The RTL was frozen as of commit d2fedf8 through release 1.0.1. Commit 99069ca
@@ -82,20 +121,44 @@ changes it for release 1.1, because release 1.0.1's idle power report gave
 the free-running macro clocks 47.64 mW of the block's 50.41 mW (DR-15): the
 three memory wrappers each gain a clock gate and an assertion, and the top
 passes scan_en to them. The locked testbench and cases of release 1.0.1 pass
-on it unchanged. The outline is fixed at 183.06 um square (33,511 um2),
-sized at 54% utilization on the synthesized netlist, and the locked limits
-hold it there.
+on it unchanged. The outline of release 1.1 is fixed at 183.06 um square
+(33,511 um2), sized at 54% utilization on the synthesized netlist, and the
+locked limits hold it there.
+
+The RTL of release 2.0 is frozen as of commit a34de05. Its changes
+since release 1.1 have two reasons: run area-1 and the placed-size row of
+signoff/pending, which give release 1.1 68,067 placed cells against about
+50,000, and the findings of the plan's review and of the candidate's runs
+(DR-22, and the placed and global-route paths of runs area-2 and the
+four-lane placement into the register read mux and the normalizer). Each
+RTL commit names its reason and gives the cell count by unit before and
+after. The locked testbench and cases of release 1.1 pass on the frozen RTL
+(16 of 16 bench items, 160 cycles a window) and on its synthesized netlist
+(12 runs from three random starts and from all ones), coverage is 99.8% of
+lines and 98.5% of branches, and the mutant draw catches 28 of 30 and 18 of
+20. The outline of 2.0 is a 170.10 um core (28,934 um2) in a die of 174.42
+um square (30,422 um2), from 7,109.1 um2 of cells with scan flip-flops and
+8,449.2 um2 of macros at 53.8%.
 
 ## Open items
 
-- The placed size is 68,067 cells against about 50,000. Every lane count
-  is above 50,000 at synthesis, so SAD_LANES is 3, the nearest; the
-  specification's plan is now corrected to the measured units.
-- Two mutants survive in the draw and stay as listed misses, since no input
-  shows them at a port: the update of the matcher's reference parity register
-  (the matcher handles windows in order) and the chunk loaded after the last
-  row of a window, which the next window reloads before use. tb/README.rst
-  gives the argument for each.
+- Release 1.1's placed size is 68,067 cells against about 50,000, open in
+  signoff/pending. Release 2.0 projects about 50,300 cells (run area-3), which
+  closes the item only once a routed 2.0 layout measures it.
+- The new outline is not yet in the locked limits, so `make signoff` on main
+  fails the outline goal (32,800 to 34,000 um2) against 2.0's 30,422 um2.
+- Four mutants survive the draw at four lanes (two survived in release 1.1),
+  and the locked bench cannot gain a case for them in this release.
+  tb/README.rst gives the argument for each. At four lanes no bench run
+  loads the matcher's fetch-ahead row buffer, which only three lanes use.
+- DR-22 (two matcher results three cycles apart) is fixed in the RTL, but
+  the locked bench has no case that reaches it. A probe bench outside the
+  project showed the fault and the fix.
+- The static drop of the new power grid is not measured: the pre-route
+  estimate of run outline-1 is not calibrated, and the 2% limit waits for a
+  routed 2.0 layout.
+- The idle ratio of 2.0 is not measured. The weight tables' 34 gates and the
+  drain's ungated pointers add to the idle load while full load falls (DR-24).
 - Of the three closes right behind an accepted frame in the framing run
   (DR-14), only the close by a cleared ENABLE fails when the accumulator
   does not wait for the pass ahead of it. For the close by a dropped last
@@ -107,7 +170,7 @@ hold it there.
 - The kit's SRAM views are typical only and their power is what Liberty and
   the specification state, so every timing, power and IR-drop figure that
   involves a macro is an estimate.
-- Thin margins on release-1.1 (as full-6): the worst register clock pin 54.5 ps at TT
+- Thin margins on release 1.1 (as full-6): the worst register clock pin 54.5 ps at TT
   against 60 ps, and hold +9.6 ps at FF (+9.9 ps in release 1.0.1; the ECO
   repairs hold to 10 ps, and its reroute takes 0.4 ps of that). Full-5 had
   left a data pin at 319.9 ps of slew at SS against the kit's 320 ps; the
