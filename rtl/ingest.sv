@@ -171,7 +171,7 @@ module ingest
   wire  [1:0][119:0]     luma_half;
 
   for (genvar m = 0; m < 5; m++) begin : g_luma_sum
-    assign luma_sum[m] = (row_odd ? luma_far[quarter[1]][m] : 12'd0) + {1'b0, pair_sum[m]};
+    assign luma_sum[m] = (row_odd ? (quarter[1] ? luma_far[1][m] : luma_far[0][m]) : 12'd0) + {1'b0, pair_sum[m]};
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_half

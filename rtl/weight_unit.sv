@@ -274,14 +274,17 @@ module weight_unit (
   assign gain_multiple[6] = {gain_3, 1'b0};
   assign gain_multiple[7] = gain_7;
 
-  always_ff @(posedge difference_clk) begin
-    for (int j = 0; j < 4; j++) begin
+  for (genvar j = 0; j < 4; j++) begin : g_product
+    always_ff @(posedge difference_clk) begin
       robust_product[j] <= 27'd128
                          + 27'(gain_multiple[rob_diff[j][2:0]])
                          + (27'(gain_multiple[rob_diff[j][5:3]]) << 3)
                          + (27'(gain_multiple[rob_diff[j][8:6]]) << 6)
                          + (27'(gain_multiple[{1'b0, rob_diff[j][10:9]}]) << 9);
     end
+  end
+
+  always_ff @(posedge difference_clk) begin
     difference_wt <= rob_wt;
   end
 

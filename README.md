@@ -28,10 +28,11 @@ run area-1, the synthesis recipe maps for area under the clock period,
 SAD_LANES is 4, and the outline shrinks to a 170.10 um core. Its RTL is
 frozen (section RTL freeze), and the layout has been taken through the clock
 tree and global route (run area-3). Closure, sign-off and the release come
-next, once the new outline is in the locked limits; until then `make
-signoff` on main fails the locked outline goal of release 1.1. The
-figures of the next section are release 1.1's, and section Release 2.0
-gives what 2.0 has reached.
+next, once the new outline is in the locked limits. Until then `make
+signoff` on main cannot pass: the locked outline goal is release 1.1's, and
+views/ holds release 1.1's hand-off views. The figures of section Targets
+and results are release 1.1's, and section Release 2.0 gives what 2.0 has
+reached.
 
 ## Releases
 
