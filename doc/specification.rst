@@ -210,7 +210,7 @@ synthesis leaves at the top level, 161 of them output port buffers.
      - 4,000
      - 14,892
      - 8,738
-     - 9,190
+     - 9,100
    * - accumulator
      - 13,000
      - 8,722
@@ -225,7 +225,7 @@ synthesis leaves at the top level, 161 of them output port buffers.
      - 3,000
      - 4,041
      - 1,757
-     - 1,784
+     - 1,777
    * - registers and APB bridge
      - 3,500
      - 3,321
@@ -240,10 +240,11 @@ synthesis leaves at the top level, 161 of them output port buffers.
      - 46,500
      - 63,043
      - 37,618
-     - 42,185
+     - 42,088
 
-The three-lane column comes from commit 44a948f, before the last two fixes
-of the freeze (DR-22 and the normalizer's nibble register), and the
+The three-lane column comes from commit 44a948f, before the last fixes of
+the freeze (DR-22, the normalizer's nibble register and two selects that
+Icarus Verilog can elaborate), and the
 four-lane column from the RTL freeze of 2.0, which the README names. The
 mapping moves a few hundred cells between runs of one unit as the rest of
 the netlist changes. Release 2.0 uses four lanes, which the sizing record
@@ -385,10 +386,10 @@ Placement, the tree, hold repair and the ECO added 5,024 cells (8.0%) to
 release 1.1, of which 1,801 hold cells, 2,420 buffers, 607 tie cells and 196
 region copies of clock gates. With the new recipe placement adds more,
 because the buffers that the mapping no longer inserts come back only where
-the wires need them. The frozen four-lane design holds 46,325 cells after
-placement, 49,869 after the clock tree and 50,214 after global route, and
-with the 94 cells that release 1.1's ECO added it projects to about 50,300
-placed cells, against the target of at most 55,000 (run area-3 in
+the wires need them. The frozen four-lane design holds 46,128 cells after
+placement, 49,381 after the clock tree and 49,761 after global route, and
+with the 94 cells that release 1.1's ECO added it projects to about 49,900
+placed cells, against the target of at most 55,000 (run area-4 in
 ``runs/``).
 
 Slot schedule
@@ -763,7 +764,7 @@ with scan flops and the macros fill 54% of it:
 
 The side is rounded up to a whole number of 0.54 um steps. With 6,000 to
 7,000 um2 of cells this gives 163.62 to 169.56 um. The release 2.0 netlist
-has 7,109.1 um2 of cells with scan flip-flops, so its core is 170.10 um on a
+has 7,105.9 um2 of cells with scan flip-flops, so its core is 170.10 um on a
 side (28,934 um2, 53.8% filled) and its die 174.42 um (30,422 um2). The
 arrangement below is drawn for that core and is set from the core edges by
 script, so it holds for any side from 158 to 172 um. Below 166 um the bank stack no longer
@@ -870,7 +871,7 @@ the reference luma and u_window_store0 above M4. The matcher
 lanes spread south of the luma macros and draw the 240-bit window luma row
 from the luma channel's mouth. Each lane loads its reference operand straight
 from the five 192-bit slots of the reference row bank, so the 960 slot bits
-fan out to every lane's operand registers; run area-3 under ``runs/`` gives
+fan out to every lane's operand registers; run area-4 under ``runs/`` gives
 the congestion and slack that follow. The accumulator
 reads both window stores in the read channel, the reference raw tile from
 the body on its west side, and the banks in the entry channel. The drain

@@ -325,7 +325,7 @@ is the standard-cell area of the placed design, without taps and macros.
      - 8,003
      - area-2.rst
    * - area-3
-     - a34de05, the RTL freeze of 2.0, 8 threads
+     - a34de05, the RTL freeze of 2.0 less its last change, 8 threads
      - global route
      - +0.9
      - 0.0
@@ -335,3 +335,14 @@ is the standard-cell area of the placed design, without taps and macros.
      - 50,214
      - 8,085
      - area-3.rst
+   * - area-4
+     - 8276383, the RTL freeze of 2.0, 8 threads
+     - global route
+     - 0.0
+     - 0.0
+     - +9.8
+     - 0
+     - not run
+     - 49,761
+     - 8,055
+     - area-4.rst

@@ -1,8 +1,10 @@
-area-3: the RTL freeze of 2.0 through global route
-==================================================
+area-3: the frozen units through global route
+=============================================
 
-The frozen RTL of release 2.0 (commit a34de05, four lanes) with its recipe,
-outline and grid, ``make global-route THREADS=8`` and then ``make place``
+The RTL of release 2.0 at commit a34de05 (four lanes), which the freeze
+changes only by two selects that Icarus Verilog can elaborate (run area-4),
+with its recipe, outline and grid, ``make global-route THREADS=8`` and then
+``make place``
 (report and pictures), ``make tree-reports``, ``make grt-slack`` and the
 global-route pictures, from a build folder whose synthesis changed with the
 two fixes since run area-2: the normalizer's nibble register and DR-22's cut
@@ -144,6 +146,10 @@ against 4,000, the accumulator 6,686 against 13,000, the drain 2,081 against
 against 3,500. The weight unit and the drain stay above their estimates: the
 weight unit's four robustness products and lookups run at the accumulator's
 rate of four pairs a cycle, and the drain's queue keeps twelve beats.
+
+The sign-off command's ``equiv`` and ``rtl`` checks pass on this run's
+global-route database against commit a34de05, with 104 of 30,120 compare
+points of the weight unit's lookups resting on 20,000 random cycles.
 
 What was not run: detailed routing, the ECO, extraction, sign-off, power
 and the static drop.

@@ -27,7 +27,7 @@ area without cutting function: the units are rebuilt from the measurement of
 run area-1, the synthesis recipe maps for area under the clock period,
 SAD_LANES is 4, and the outline shrinks to a 170.10 um core. Its RTL is
 frozen (section RTL freeze), and the layout has been taken through the clock
-tree and global route (run area-3). Closure, sign-off and the release come
+tree and global route (run area-4). Closure, sign-off and the release come
 next, once the new outline is in the locked limits. Until then `make
 signoff` on main cannot pass: the locked outline goal is release 1.1's, and
 views/ holds release 1.1's hand-off views. The figures of section Targets
@@ -90,28 +90,28 @@ are in doc/integration.rst, section Power.
 ## Release 2.0
 
 The RTL freeze of 2.0 has been taken through the clock tree and global
-route. The figures are from run area-3 (runs/area-3.rst) on commit a34de05,
-with the bench figures from the same RTL; nothing of 2.0 is routed in detail
-or signed off yet.
+route. The figures are from run area-4 (runs/area-4.rst) on commit 8276383,
+and the function figures from the CI run of that commit; nothing of 2.0 is
+routed in detail or signed off yet.
 
-![Placed block of release 2.0, run area-3](runs/area-3-place-layout.png)
+![Placed block of release 2.0, run area-4](runs/area-4-place-layout.png)
 
 | item | target of this part | reached | run |
 |---|---|---|---|
-| cells at synthesis | the plan of the specification, section Planned size | 42,185 (63,043 in release 1.1): matcher 20,045, weight unit 9,190, accumulator 6,686, drain 2,081, ingest 1,784, registers and bridge 1,935 | area-3, `make area-units` |
-| placed cells | at most 55,000, projected after the tree, hold and ECO | 50,214 after global route, about 50,300 with release 1.1's ECO share | area-3, flow/stage_cells.py |
+| cells at synthesis | the plan of the specification, section Planned size | 42,088 (63,043 in release 1.1): matcher 20,045, weight unit 9,100, accumulator 6,686, drain 2,081, ingest 1,777, registers and bridge 1,935 | area-4, `make area-units` |
+| placed cells | at most 55,000, projected after the tree, hold and ECO | 49,761 after global route, about 49,900 with release 1.1's ECO share | area-4, flow/stage_cells.py |
 | SAD_LANES | the count in 3 to 10 projected nearest 50,000 | 4 (about 49,100 projected against 48,400 at five lanes and 44,900 at three) | runs/sizing.rst |
-| function | the locked bench on the RTL and the synthesized netlist | 16 of 16 bench items, 160 cycles a window; 12 gate-level runs on the synthesized netlist from three random starts and from all ones; `make bench-lanes` 160 at 5 and 10 lanes | signoff `bench`, `gatesim` (its final-netlist item cannot run yet) |
-| coverage and mutants | 90% of lines and branches; the draw with the locked bench | 99.8% lines, 98.5% branches; 28 of 30 and 18 of 20, four survivors listed in tb/README.rst | signoff `coverage`, `mutants` |
-| equivalence | the RTL check on a placed database of the recipe | passes on the four-lane placement of commit 44a948f (109 of 30,108 points on random cycles) | runs/recipe-1.rst |
-| outline | 54% at the floorplan, near-square | 170.10 um core (28,934 um2), 53.8%; die 174.42 um (30,422 um2) | area-3, scripts/utilization.py |
-| floorplan and scan | the floorplan check, and its failure on the bad layout | every item passes; the bad layout fails | area-3, `make check-floorplan`, `make check-floorplan-fails` |
-| placed setup at SS | within 50 ps of the period in both modes | +1.8 ps (functional), +6,718.1 ps (shift), ideal clocks | area-3, `make place-slack` |
-| clock insertion and skew | 350 ps and 80 ps over every sink with the 13 macro pins, at SS and FF | clk 348.0 and 47.4 ps at SS, 242.5 and 43.4 ps at FF | area-3, scripts/clock_tree.py |
-| register clock-pin slew | 60 ps at TT, not thinner than release 1.1 | 45.1 ps on the placement estimate (release 1.1's tree: 50.6 ps on the same estimate) | area-3, `make tree-reports` |
-| test-enable slew | 250 ps at SS | 84.2 ps | area-3, `make tree-reports` |
-| global route | no overflow; setup at SS in both modes; hold counted | overflow 0; setup +0.9 ps (functional), +6,809.9 ps (shift); hold +7.7 ps at FF, 2,279 hold cells | area-3 |
-| SLVT and gating share | at most 28%; at least 90% | 1.5% placed; 95.92% (9,036 of 9,420) | area-3 |
+| function | the locked bench on the RTL and the synthesized netlist | 16 of 16 bench items, 160 cycles a window; 12 gate-level runs on the synthesized netlist from three random starts and from all ones; `make bench-lanes` 160 at 5 and 10 lanes; four-state simulation passes | CI of 8276383; signoff `gatesim` (its final-netlist item cannot run yet) |
+| coverage and mutants | 90% of lines and branches; the draw with the locked bench | 99.8% lines, 98.5% branches; 28 of 30 and 18 of 20, four survivors listed in tb/README.rst | CI of 8276383 |
+| equivalence | the RTL check on a placed database of the recipe | `equiv` and `rtl` pass on the global-route database of a34de05 (104 of 30,120 points on random cycles); not run on 8276383's | runs/recipe-1.rst, area-3 |
+| outline | 54% at the floorplan, near-square | 170.10 um core (28,934 um2), 53.8%; die 174.42 um (30,422 um2) | area-4, scripts/utilization.py |
+| floorplan and scan | the floorplan check, and its failure on the bad layout | every item passes; the bad layout fails | area-3, and the CI run of 8276383 |
+| placed setup at SS | within 50 ps of the period in both modes | -1.6 ps (functional), +7,394.8 ps (shift), ideal clocks | area-4, `make place-slack` |
+| clock insertion and skew | 350 ps and 80 ps over every sink with the 13 macro pins, at SS and FF | clk 327.9 and 44.8 ps at SS, 231.1 and 43.0 ps at FF; pclk 112.3 and 28.6 ps at SS | area-4, scripts/clock_tree.py |
+| register clock-pin slew | 60 ps at TT, not thinner than release 1.1 | 44.5 ps on the placement estimate (release 1.1's tree: 50.6 ps on the same estimate) | area-4, `make tree-reports` |
+| test-enable slew | 250 ps at SS | 76.8 ps | area-4, `make tree-reports` |
+| global route | no overflow; setup at SS in both modes; hold counted | overflow 0; setup 0.0 ps (functional), +6,873.7 ps (shift); hold +9.8 ps at FF on the router's wires (-4.2 ps on the placement estimate), 2,117 hold cells | area-4, `make grt-slack` |
+| SLVT and gating share | at most 28%; at least 90% | 1.6% placed; 95.92% (9,036 of 9,420) | area-4 |
 | power at TT | at most 15.20, 38.36 and 60.00 mW; both ratios | not measured yet (DR-24) | |
 | static drop | 2% on each rail | not measured yet | |
 
@@ -126,25 +126,26 @@ on it unchanged. The outline of release 1.1 is fixed at 183.06 um square
 (33,511 um2), sized at 54% utilization on the synthesized netlist, and the
 locked limits hold it there.
 
-The RTL of release 2.0 is frozen as of commit a34de05. Its changes
+The RTL of release 2.0 is frozen as of commit 8276383. Its changes
 since release 1.1 have two reasons: run area-1 and the placed-size row of
 signoff/pending, which give release 1.1 68,067 placed cells against about
 50,000, and the findings of the plan's review and of the candidate's runs
-(DR-22, and the placed and global-route paths of runs area-2 and the
-four-lane placement into the register read mux and the normalizer). Each
+(DR-22, the placed and global-route paths of run area-2 and of the
+four-lane placement into the register read mux and the normalizer, and the
+four-state simulation that could not compile two selects). Each
 RTL commit names its reason and gives the cell count by unit before and
 after. The locked testbench and cases of release 1.1 pass on the frozen RTL
 (16 of 16 bench items, 160 cycles a window) and on its synthesized netlist
 (12 runs from three random starts and from all ones), coverage is 99.8% of
 lines and 98.5% of branches, and the mutant draw catches 28 of 30 and 18 of
 20. The outline of 2.0 is a 170.10 um core (28,934 um2) in a die of 174.42
-um square (30,422 um2), from 7,109.1 um2 of cells with scan flip-flops and
+um square (30,422 um2), from 7,105.9 um2 of cells with scan flip-flops and
 8,449.2 um2 of macros at 53.8%.
 
 ## Open items
 
 - Release 1.1's placed size is 68,067 cells against about 50,000, open in
-  signoff/pending. Release 2.0 projects about 50,300 cells (run area-3), which
+  signoff/pending. Release 2.0 projects about 49,900 cells (run area-4), which
   closes the item only once a routed 2.0 layout measures it.
 - The new outline is not yet in the locked limits, so `make signoff` on main
   fails the outline goal (32,800 to 34,000 um2) against 2.0's 30,422 um2.
