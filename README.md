@@ -103,7 +103,7 @@ routed in detail or signed off yet.
 | SAD_LANES | the count in 3 to 10 projected nearest 50,000 | 4 (about 49,100 projected against 48,400 at five lanes and 44,900 at three) | runs/sizing.rst |
 | function | the locked bench on the RTL and the synthesized netlist | 16 of 16 bench items, 160 cycles a window; 12 gate-level runs on the synthesized netlist from three random starts and from all ones; `make bench-lanes` 160 at 5 and 10 lanes; four-state simulation passes | CI of 8276383; signoff `gatesim` (its final-netlist item cannot run yet) |
 | coverage and mutants | 90% of lines and branches; the draw with the locked bench | 99.8% lines, 98.5% branches; 28 of 30 and 18 of 20, four survivors listed in tb/README.rst | CI of 8276383 |
-| equivalence | the RTL check on a placed database of the recipe | `equiv` and `rtl` pass on the global-route database of a34de05 (104 of 30,120 points on random cycles); not run on 8276383's | runs/recipe-1.rst, area-3 |
+| equivalence | the RTL check on a placed database of the recipe | `equiv` and `rtl` pass on the global-route database of 8276383 (105 of 30,120 points on random cycles) | area-4 |
 | outline | 54% at the floorplan, near-square | 170.10 um core (28,934 um2), 53.8%; die 174.42 um (30,422 um2) | area-4, scripts/utilization.py |
 | floorplan and scan | the floorplan check, and its failure on the bad layout | every item passes; the bad layout fails | area-3, and the CI run of 8276383 |
 | placed setup at SS | within 50 ps of the period in both modes | -1.6 ps (functional), +7,394.8 ps (shift), ideal clocks | area-4, `make place-slack` |
