@@ -346,3 +346,14 @@ is the standard-cell area of the placed design, without taps and macros.
      - 49,761
      - 8,055
      - area-4.rst
+   * - schedule-1
+     - 6d38cbe and the 2.0 candidate at 3 and 4 lanes, simulation with a probe
+     - bench simulation; DR-22 before and after its fix
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - schedule-1.rst

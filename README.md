@@ -105,7 +105,7 @@ routed in detail or signed off yet.
 | coverage and mutants | 90% of lines and branches; the draw with the locked bench | 99.8% lines, 98.5% branches; 28 of 30 and 18 of 20, four survivors listed in tb/README.rst | CI of 8276383 |
 | equivalence | the RTL check on a placed database of the recipe | `equiv` and `rtl` pass on the global-route database of 8276383 (105 of 30,120 points on random cycles) | area-4 |
 | outline | 54% at the floorplan, near-square | 170.10 um core (28,934 um2), 53.8%; die 174.42 um (30,422 um2) | area-4, scripts/utilization.py |
-| floorplan and scan | the floorplan check, and its failure on the bad layout | every item passes; the bad layout fails | area-3, and the CI run of 8276383 |
+| floorplan and scan | the floorplan check, and its failure on the bad layout | every item passes (98 of 98); the bad layout fails | area-4, `make check-floorplan`, `make check-floorplan-fails` |
 | placed setup at SS | within 50 ps of the period in both modes | -1.6 ps (functional), +7,394.8 ps (shift), ideal clocks | area-4, `make place-slack` |
 | clock insertion and skew | 350 ps and 80 ps over every sink with the 13 macro pins, at SS and FF | clk 327.9 and 44.8 ps at SS, 231.1 and 43.0 ps at FF; pclk 112.3 and 28.6 ps at SS | area-4, scripts/clock_tree.py |
 | register clock-pin slew | 60 ps at TT, not thinner than release 1.1 | 44.5 ps on the placement estimate (release 1.1's tree: 50.6 ps on the same estimate) | area-4, `make tree-reports` |
@@ -149,6 +149,8 @@ um square (30,422 um2), from 7,105.9 um2 of cells with scan flip-flops and
   closes the item only once a routed 2.0 layout measures it.
 - The new outline is not yet in the locked limits, so `make signoff` on main
   fails the outline goal (32,800 to 34,000 um2) against 2.0's 30,422 um2.
+  It would also fail the views check and the record check, since views/ and
+  runs/signoff.csv hold release 1.1's. All three stand in signoff/pending.
 - Four mutants survive the draw at four lanes (two survived in release 1.1),
   and the locked bench cannot gain a case for them in this release.
   tb/README.rst gives the argument for each. At four lanes no bench run
