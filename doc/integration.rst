@@ -513,8 +513,15 @@ macros' cell delays by 10%, because their views are typical only.
    * - func
      - max delay 1,000 ps from rst_n and presetn, ignoring clock latency, and
        no hold check
-     - both resets are asynchronous and enter only reset synchronizers, so
-       each is bounded by one clk period
+     - both resets are asynchronous. presetn enters only reset
+       synchronizers; rst_n enters the core's reset synchronizer and, as the
+       ARESETn of both streams, holds s_win_tready and m_tile_tvalid low and
+       masks the TVALID and TREADY inputs of the two accept terms. Each is
+       bounded by one clk period, which brings a fall of rst_n to both stream
+       outputs within the period less their output budget. No hold is
+       checked: a register that an accept term loads in the two clk edges
+       before the synchronized reset arrives is cleared by it, and after rst_n
+       rises the synchronized reset holds it for two more edges
    * - func
      - max delay 1,000 ps from pclk to clk, ignoring clock latency, and no
        hold check
@@ -535,7 +542,9 @@ macros' cell delays by 10%, because their views are typical only.
      - max delay 10,000 ps from rst_n and presetn, ignoring clock latency,
        and no hold check
      - with the synchronizers bypassed the resets reach the registers
-       directly, and the tester holds them through the shift
+       directly, and rst_n also reaches s_win_tready, m_tile_tvalid and the
+       two stream accept terms; the tester holds both resets through the
+       shift
    * - shift
      - max delay 10,000 ps between pclk and clk both ways, ignoring clock
        latency, and no hold check
@@ -549,7 +558,16 @@ rst_n and presetn are active low and may be asserted and released at any
 time, without relation to their clocks. Each passes a two-flop synchronizer in
 the block, so hold each low for at least three cycles of its clock.
 
-rst_n is the ARESETn of both streams. Reset the fetcher's window-stream master
+rst_n is the ARESETn of both streams. Besides its synchronizer it reaches
+s_win_tready and m_tile_tvalid through one AND gate each and masks the TVALID
+and TREADY inputs of the block's two accept terms, so that neither stream
+offers or takes a beat at a clk edge with rst_n low. The functional SDC bounds
+every path from rst_n by one clk period (Timing exceptions): both outputs are
+low at every clk edge that comes a clk period or more after rst_n falls at the
+port, and a partner that samples them closer to the fall may see either
+level. An rst_n driven from a register on clk meets the bound.
+
+Reset the fetcher's window-stream master
 and the normalizer's tile-stream slave with it. A tile packet that rst_n cuts
 is lost, and a normalizer that was not reset would join the rest of its beats
 to the next tile. A fetcher that was not reset loses the rest of the tile it

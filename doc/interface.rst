@@ -154,10 +154,10 @@ a raw row, 40 rows, with TLAST on beat 159.
 
 TUSER is read on the first beat of a window only. The first beat after reset,
 and every beat after a beat with TLAST, is the first beat of a window.
-s_win_tready is low while the core is in reset, while CTRL.ENABLE is 0 at a
-window boundary, and while the window buffers are full. It never falls in the
-middle of a window for lack of space, since a window starts only with its
-buffer free.
+s_win_tready is low from the first clk edge at which rst_n is low until the
+core leaves reset, while CTRL.ENABLE is 0 at a window boundary, and while the
+window buffers are full. It never falls in the middle of a window for lack of
+space, since a window starts only with its buffer free.
 
 Tile stream
 -----------
@@ -202,8 +202,9 @@ carries entries ``(Y, X)`` and ``(Y, X+1)`` with ``Y = b div 8`` and
      - zero
 
 TUSER is the same on every beat of a tile. Once m_tile_tvalid is high it stays
-high, with TDATA, TUSER and TLAST stable, until m_tile_tready is high. While
-the core is in reset m_tile_tvalid is low.
+high, with TDATA, TUSER and TLAST stable, until m_tile_tready is high.
+m_tile_tvalid is low from the first clk edge at which rst_n is low until the
+core leaves reset.
 
 Registers
 ---------
@@ -330,9 +331,10 @@ Resets
 
 A reset of clk alone (rst_n low, presetn high) clears the pipeline, the open
 tile, the output FIFO, the counters and every register to its reset value.
-While the core is in reset, and for two clk cycles after rst_n rises while the
-synchronizer clears, s_win_tready and m_tile_tvalid are low and every APB
-access completes with PSLVERR and no effect. An APB access whose request the
+From the first clk edge at which rst_n is low until two clk cycles after it
+rises, while the synchronizer clears, s_win_tready and m_tile_tvalid are low
+and neither stream offers or takes a beat. While the core is in reset every
+APB access completes with PSLVERR and no effect. An APB access whose request the
 core sees before the reset completes normally and keeps its effect until the
 reset clears the register. A tile cut by the reset is lost, so the fetcher's
 and the normalizer's stream interfaces must be reset by rst_n too.

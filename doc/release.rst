@@ -51,6 +51,19 @@ and its cases are those of release 1.0.1.
        signoff``; ``make final`` also writes the test-enable slew of every
        gate at SS
 
+Known limitations of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- s_win_tready and m_tile_tvalid follow only the synchronized reset, so each
+  keeps its value for the first three clk edges at which rst_n is low. A
+  stream partner that keeps TVALID or TREADY high then has up to three beats
+  offered or taken while ARESETn is low, against the AXI4-Stream reset rule;
+  a fetcher that was not reset loses two beats more than the interface gives
+  (88 beats of frame 6 dropped for their length after a reset at beat 70,
+  not 90). Release 2.0 mends it.
+- Everything listed under release 1.0's known limitations below still
+  holds.
+
 Release 1.0.1
 -------------
 

@@ -655,6 +655,12 @@ pclk domain, and through a second synchronizer in the clk domain the reset of
 the core half of the handshake, which rst_n does not reset. Every clock gate's
 enable includes its domain's reset, so gated registers see the reset.
 
+rst_n is also the ARESETn of both streams. At the top level it holds
+s_win_tready and m_tile_tvalid low and masks the TVALID and TREADY inputs of
+the ingest and drain accept terms, one AND gate each, so that neither stream
+offers or takes a beat at a clk edge with rst_n low, although the core reset
+reaches the registers only two edges later.
+
 The bridge crosses each APB access with a four-phase request and acknowledge
 through two-flop synchronizers, and holds the address and data stable for the
 whole handshake. The core half answers within three cycles of seeing the

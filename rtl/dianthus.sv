@@ -44,6 +44,12 @@ module dianthus
   logic hs_rst;
   logic prst;
 
+  // Stream handshakes
+  logic win_tvalid;
+  logic win_tready;
+  logic tile_tvalid;
+  logic tile_tready;
+
   // Register access
   logic        reg_req;
   logic [9:0]  reg_addr;
@@ -169,6 +175,14 @@ module dianthus
   // Scan chains are stitched by the flow
   assign scan_out = '0;
 
+  // rst_n is the ARESETn of both streams. The synchronized reset reaches the registers two clk edges after rst_n
+  // falls, so rst_n itself holds both handshake outputs low and masks the TVALID and TREADY inputs of the two
+  // accept terms: neither stream offers or takes a beat at a clk edge with rst_n low, in either mode.
+  assign s_win_tready  = win_tready & rst_n;
+  assign win_tvalid    = s_win_tvalid & rst_n;
+  assign m_tile_tvalid = tile_tvalid & rst_n;
+  assign tile_tready   = m_tile_tready & rst_n;
+
   // Reset synchronizers
   reset_sync u_rst_core (
     .clk       (clk),
@@ -252,8 +266,8 @@ module dianthus
     .rst              (rst),
     .test_en          (scan_en),
     .enable           (ctrl_enable),
-    .s_tvalid         (s_win_tvalid),
-    .s_tready         (s_win_tready),
+    .s_tvalid         (win_tvalid),
+    .s_tready         (win_tready),
     .s_tdata          (s_win_tdata),
     .s_tuser          (s_win_tuser),
     .s_tlast          (s_win_tlast),
@@ -399,8 +413,8 @@ module dianthus
     .bank_raddr       (drain_bank_raddr),
     .bank_grant       (drain_bank_grant),
     .bank_rdata       (bank_rdata),
-    .m_tvalid         (m_tile_tvalid),
-    .m_tready         (m_tile_tready),
+    .m_tvalid         (tile_tvalid),
+    .m_tready         (tile_tready),
     .m_tdata          (m_tile_tdata),
     .m_tuser          (m_tile_tuser),
     .m_tlast          (m_tile_tlast),

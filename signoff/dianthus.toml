@@ -133,7 +133,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_core.stage1"]
 modes = ["func"]
-reason = "rst_n is asynchronous and enters the clk domain only through the reset synchronizer u_rst_core, whose output resets the pipeline and the registers."
+reason = "rst_n is asynchronous and resets the clk domain through the reset synchronizer u_rst_core, whose output resets the pipeline and the registers. Its masks on the two stream accept terms are the next entry."
+
+# The streams' reset
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is the ARESETn of both streams and masks, one AND gate each, the TVALID and TREADY inputs of the ingest and drain accept terms. A register that an accept term loads in the two clk edges before the synchronized reset arrives is cleared by it, and after rst_n rises the synchronized reset holds those registers for two more edges, so no value that depends on rst_n's timing against clk survives."
 
 # APB reset
 [[crossing]]

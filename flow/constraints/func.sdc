@@ -75,8 +75,12 @@ set_output_delay -max 500 {*}$pclk_arrival [get_ports {scan_out[8]}]
 set_output_delay -min 0 {*}$pclk_arrival [get_ports {scan_out[8]}]
 
 # Reset inputs
-# rst_n and presetn are asynchronous and enter only reset synchronizers. Bound each by one clk period and
-# check no hold.
+# rst_n and presetn are asynchronous. presetn enters only reset synchronizers. rst_n enters the core's reset
+# synchronizer and, as the ARESETn of both streams, holds s_win_tready and m_tile_tvalid low and masks the TVALID
+# and TREADY inputs of the two accept terms, one AND gate each. Bound each by one clk period, which brings a fall
+# of rst_n to both stream outputs within the period less their output budget, and check no hold: a register that
+# an accept term loads in the two clk edges before the synchronized reset arrives is cleared by it, and after
+# rst_n rises the synchronized reset holds those registers for two more edges.
 set_input_delay 0 [get_ports {rst_n presetn}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -74,8 +74,9 @@ set_output_delay -max 2250 {*}$pclk_arrival $apb_outputs
 set_output_delay -min 0 {*}$pclk_arrival $apb_outputs
 
 # Reset inputs
-# With the synchronizers bypassed, rst_n and presetn reach the registers' resets directly. The tester holds them
-# through the shift, so bound each by one clk period and check no hold.
+# With the synchronizers bypassed, rst_n and presetn reach the registers' resets directly, and rst_n also reaches
+# s_win_tready, m_tile_tvalid and the two stream accept terms. The tester holds both resets through the shift, so
+# bound each by one shift clock period and check no hold.
 set_input_delay 0 [get_ports {rst_n presetn}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -126,7 +126,12 @@ on it unchanged. The outline of release 1.1 is fixed at 183.06 um square
 (33,511 um2), sized at 54% utilization on the synthesized netlist, and the
 locked limits hold it there.
 
-The RTL of release 2.0 is frozen as of commit 8276383. Its changes
+The RTL of release 2.0 was frozen as of commit 8276383, and one change
+follows the freeze: at the top level rst_n holds s_win_tready and
+m_tile_tvalid low and masks the TVALID and TREADY inputs of the two stream
+accept terms, since the locked bench's clk_reset run failed on 8276383 with
+both outputs high at the first clk edge with rst_n low (the AXI4-Stream reset
+rule for the ARESETn of both streams). The changes of the frozen RTL
 since release 1.1 have two reasons: run area-1 and the placed-size row of
 signoff/pending, which give release 1.1 68,067 placed cells against about
 50,000, and the findings of the plan's review and of the candidate's runs
