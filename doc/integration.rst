@@ -556,7 +556,8 @@ Resets
 
 rst_n and presetn are active low and may be asserted and released at any
 time, without relation to their clocks. Each passes a two-flop synchronizer in
-the block, so hold each low for at least three cycles of its clock.
+the block, and presetn also enters one on clk, so hold rst_n low for at least
+three clk cycles, and presetn for at least three cycles of each clock.
 
 rst_n is the ARESETn of both streams. Besides its synchronizer it reaches
 s_win_tready and m_tile_tvalid through one AND gate each and masks the TVALID

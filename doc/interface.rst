@@ -121,6 +121,8 @@ Ports
      -
      - scan chain outputs; tied low in the RTL
 
+Either clock may run below its rated frequency, in any ratio to the other.
+
 Window stream
 -------------
 
@@ -156,8 +158,8 @@ TUSER is read on the first beat of a window only. The first beat after reset,
 and every beat after a beat with TLAST, is the first beat of a window.
 s_win_tready is low from the first clk edge at which rst_n is low until the
 core leaves reset, while CTRL.ENABLE is 0 at a window boundary, and while the
-window buffers are full. It never falls in the middle of a window for lack of
-space, since a window starts only with its buffer free.
+window buffers are full. Inside a window s_win_tready stays high until TLAST,
+except in reset, since a window starts only with its buffer free.
 
 Tile stream
 -----------
@@ -210,8 +212,8 @@ Registers
 ---------
 
 The registers lie in the clk domain and are reached over APB. Every access
-takes the four-phase handshake to the core and back, so it completes in about
-five pclk cycles from its access phase.
+takes the four-phase handshake to the core and back, so at the rated clocks
+its access phase lasts at most six pclk cycles.
 
 .. list-table::
    :header-rows: 1
@@ -265,13 +267,17 @@ five pclk cycles from its access phase.
      - 256 - 16i
      - [8:0] robustness table node, 0 to 256
 
-Unlisted bits read as zero. The interrupt apb_irq is high while IRQ_ENABLE is 1
-and any sticky STATUS bit is 1. BUSY is 1 while a tile is open or any window or
-tile is still in the matcher, the accumulator or the drain. A drop sets the
-sticky bit of its cause: LENGTH_ERR for a TLAST off beat 159, NO_TILE_ERR for
-a nonzero frame index with no open tile, TAG_ERR for a tag that is not the open
-tile's, ORDER_ERR for a frame index not above the last accepted one.
-INCOMPLETE is set when a tile is closed as incomplete.
+Unlisted bits read as zero. The interrupt apb_irq is high while IRQ_ENABLE is
+1 and any sticky STATUS bit is 1. BUSY is 1 while a tile is open and while any
+window or tile is in the block, from a window's first beat to a tile's last
+beat taken. TILE_OPEN is 1 from the judgment of a tile's frame 0 to the
+judgment of the window that closes it, or to its close by ENABLE. A drop sets
+the sticky bit of its cause: LENGTH_ERR for a TLAST off beat 159, NO_TILE_ERR
+for a nonzero frame index with no open tile, TAG_ERR for a tag that is not the
+open tile's, ORDER_ERR for a frame index not above the last accepted one. A
+window's judgment reaches TILE_OPEN one cycle, and its sticky bits and
+DROP_COUNT two cycles, after its TLAST beat is taken. INCOMPLETE is set when a
+tile is closed as incomplete.
 
 Access errors
 ~~~~~~~~~~~~~
@@ -307,6 +313,9 @@ Where requests meet
    * - ENABLE cleared in the middle of a window
      - the window is completed and judged; at its end the open tile is
        closed as incomplete and drained, and s_win_tready stays low
+   * - ENABLE cleared and set again within one window
+     - the open tile is still closed as incomplete at the window's end, and
+       windows are accepted at once
    * - ENABLE set again while the closed tile still drains
      - windows are accepted at once; the new tile uses the other parity
    * - table read against a table write
@@ -353,7 +362,8 @@ A reset of pclk alone (presetn low, rst_n high) resets the bridge and the core
 half of the handshake. Windows and tiles flow on, and no register changes. An
 access that the core has already performed stays performed; its completion is
 lost with the APB master, which presetn resets too. The first access after
-presetn rises completes normally.
+presetn rises completes normally. apb_irq is low from the third pclk edge after
+presetn falls to the fourth after it rises.
 
 .. list-table::
    :header-rows: 1
