@@ -140,7 +140,7 @@ reason = "rst_n is asynchronous and resets the clk domain through the reset sync
 scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is the ARESETn of both streams and masks, one AND gate each, the TVALID and TREADY inputs of the ingest and drain accept terms. A register that an accept term loads in the two clk edges before the synchronized reset arrives is cleared by it, and after rst_n rises the synchronized reset holds those registers for two more edges, so no value that depends on rst_n's timing against clk survives."
+reason = "rst_n is the ARESETn of both streams and masks, one AND gate each, the TVALID and TREADY inputs of the ingest and drain accept terms. The registers that the masks reach are the two units' control registers, which the synchronized reset clears two clk edges after rst_n falls and holds for two edges after it rises, and the enables of their input, verdict and output clock gates, whose data registers are read only after a later accepted beat loads them. No value that depends on rst_n's timing against clk survives the reset."
 
 # APB reset
 [[crossing]]
