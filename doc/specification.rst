@@ -923,17 +923,21 @@ M1 and M2 rails along the rows, M5 straps (0.12 um) and M6 straps
 (0.288 um), a VDD and VSS pair every 5.4 um, and M8 and M9 straps of 1.6 um
 that form the block's supply pins. M6 and M8 both run east to west, so
 narrow M7 straps (0.544 um) under the M9 straps join them. The M7 to M9
-straps come in pairs, VSS and then VDD 10 um on, every 20 um. The pairs are
+straps come in pairs, VSS and then VDD 5 um on, every 10 um. The pairs are
 centred on the core, so the macros flush with the edges sit as near a pair
 as those inside:
 
 .. code-block:: text
 
-   pairs  = floor((core side - 15 um) / 20 um) + 1
-   offset = (core side - 10 um - 20 um x (pairs - 1)) / 2
+   pairs  = floor((core side - 7.5 um) / 10 um) + 1
+   offset = (core side - 5 um - 10 um x (pairs - 1)) / 2
 
-On the 170.10 um core this gives eight pairs, the first 10.0 um in from the
-core edge, since the script rounds the offset to 0.1 um. The macros'
+On the 170.10 um core this gives 17 pairs, the first 2.5 um in from the
+core edge, since the script rounds the offset to 0.1 um. The pitch is set
+by the 128x64 register files: each is 8.36 um wide and draws its current
+at one point in the sign-off solver, so its drop depends on how far a strap
+of each rail lies from its centre. On a 20 um pitch a bank 10 um from the
+nearest VDD strap dropped 2.42% (run full-7). The macros'
 supply pins are M4 bars across their width, which the
 M5 straps cross and join. The static drop is held to 2% of the supply on
 each rail, counting 1.5 mW for each 256x128 or 64x256 macro and 1.0 mW for
@@ -944,7 +948,7 @@ Clock tree
 ----------
 
 The clock root lies off the south-west corner, and most flip-flops sit with
-the matcher and accumulator, centred near (92, 84). The tree is built for the
+the matcher and accumulator, centred near (80, 77) on the die. The tree is built for the
 idle power as well as the insertion: whatever stands above the clock gates
 toggles while the block idles, so the gates are few and near the top, and
 the leaf buffers and balance delay hang below them.
@@ -1023,7 +1027,8 @@ Timing budgets
    * - APB inputs and outputs
      - 2.25 ns of pclk
      - 2.75 ns
-   * - synchronizer inputs
+   * - reset inputs, to their synchronizers and, for rst_n, the two stream
+       handshake outputs and accept terms
      - bounded by one clk period
      - no hold check
 

@@ -357,3 +357,14 @@ is the standard-cell area of the placed design, without taps and macros.
      -
      -
      - schedule-1.rst
+   * - full-7
+     - 7392e9e (the RTL freeze of 2.0 with the stream reset mend), from an empty build folder at 8 threads
+     - GDS and full sign-off: SIGNOFF FAIL on the static drop (VDD 2.42% at u_acc_bank1) alone, every own check passes; grids tried on its routed database
+     - +24.0
+     - 0.0
+     - +9.3
+     - 0
+     - 0 router, 0 deck
+     - 50,041
+     - 8,071
+     - full-7.rst
