@@ -368,3 +368,14 @@ is the standard-cell area of the placed design, without taps and macros.
      - 50,041
      - 8,071
      - full-7.rst
+   * - full-8
+     - bb36859 (the 10 um grid), from full-7's synthesis at 8 threads
+     - ECO: its route leaves 121 markers and the stage stops; no final layout
+     - +22.1 (ECO, before its route)
+     - 0.0
+     - +10.0 (ECO, before its route)
+     - 0
+     - 0 router; 121 after the ECO's route
+     -
+     -
+     - full-8.rst

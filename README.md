@@ -20,19 +20,24 @@ its own, so the idle power falls from 50.41 mW to 15.20 mW at TT. Its
 figures equal those of its development build, run full-6 (runs/full-6.rst),
 and runs/signoff.csv. Release 1.0.1 (commit 58234e8) stays buildable from
 its own commit. The placed size stays open in signoff/pending (68,067 cells
-against the architecture's estimate of about 50,000).
+against the architecture's estimate of about 50,000). Release 1.1 keeps both
+stream handshakes active for the first three clk edges with rst_n low; its
+release notes list that among its known limitations.
 
 **Release 2.0** is in progress on main and is not signed off. It recovers
 area without cutting function: the units are rebuilt from the measurement of
 run area-1, the synthesis recipe maps for area under the clock period,
-SAD_LANES is 4, and the outline shrinks to a 170.10 um core. Its RTL is
-frozen (section RTL freeze), and the layout has been taken through the clock
-tree and global route (run area-4). Closure, sign-off and the release come
-next, once the new outline is in the locked limits. Until then `make
-signoff` on main cannot pass: the locked outline goal is release 1.1's, and
-views/ holds release 1.1's hand-off views. The figures of section Targets
-and results are release 1.1's, and section Release 2.0 gives what 2.0 has
-reached.
+SAD_LANES is 4, and the outline shrinks to a 170.10 um core, now in the
+locked limits. Its RTL is frozen (section RTL freeze) with one later change,
+the stream handshakes' reset. Run full-7 (runs/full-7.rst) routed it and ran
+`make signoff`: every check but the static drop passes (VDD 2.42% at a
+register file) and every own check passes. The grid moved to a 10 um pitch
+for that (1.20% in a trial on full-7's database), and run full-8
+(runs/full-8.rst), the layout of main, stops at the ECO's route with 121
+markers. So nothing of 2.0 is signed off: `make signoff` on main stops at
+the ECO stage, views/ and runs/signoff.csv still hold release 1.1's, and
+signoff/pending lists each item. The figures of section Targets and results
+are release 1.1's, and section Release 2.0 gives what 2.0 has reached.
 
 ## Releases
 
@@ -89,31 +94,33 @@ are in doc/integration.rst, section Power.
 
 ## Release 2.0
 
-The RTL freeze of 2.0 has been taken through the clock tree and global
-route. The figures are from run area-4 (runs/area-4.rst) on commit 8276383,
-and the function figures from the CI run of that commit; nothing of 2.0 is
-routed in detail or signed off yet.
+The figures are from run full-7 (runs/full-7.rst), which built commit
+7392e9e (the RTL freeze of 2.0 with the stream reset mend) from an empty
+build folder through `make signoff`, unless the row names run area-4
+(commit 8276383, through global route) or full-8 (commit bb36859, the 10 um
+grid, stopped at the ECO). Nothing of 2.0 is signed off.
 
-![Placed block of release 2.0, run area-4](runs/area-4-place-layout.png)
+![Routed block of release 2.0, run full-7](runs/full-7-layout.png)
 
 | item | target of this part | reached | run |
 |---|---|---|---|
 | cells at synthesis | the plan of the specification, section Planned size | 42,088 (63,043 in release 1.1): matcher 20,045, weight unit 9,100, accumulator 6,686, drain 2,081, ingest 1,777, registers and bridge 1,935 | area-4, `make area-units` |
-| placed cells | at most 55,000, projected after the tree, hold and ECO | 49,761 after global route, about 49,900 with release 1.1's ECO share | area-4, flow/stage_cells.py |
+| placed cells | at most 55,000 | 50,041 without taps in the final layout, 2,309 of them hold cells | full-7, flow/stage_cells.py |
 | SAD_LANES | the count in 3 to 10 projected nearest 50,000 | 4 (about 49,100 projected against 48,400 at five lanes and 44,900 at three) | runs/sizing.rst |
-| function | the locked bench on the RTL and the synthesized netlist | 16 of 16 bench items, 160 cycles a window; 12 gate-level runs on the synthesized netlist from three random starts and from all ones; `make bench-lanes` 160 at 5 and 10 lanes; four-state simulation passes | CI of 8276383; signoff `gatesim` (its final-netlist item cannot run yet) |
-| coverage and mutants | 90% of lines and branches; the draw with the locked bench | 99.8% lines, 98.5% branches; 28 of 30 and 18 of 20, four survivors listed in tb/README.rst | CI of 8276383 |
-| equivalence | the RTL check on a placed database of the recipe | `equiv` and `rtl` pass on the global-route database of 8276383 (105 of 30,120 points on random cycles) | area-4 |
-| outline | 54% at the floorplan, near-square | 170.10 um core (28,934 um2), 53.8%; die 174.42 um (30,422 um2) | area-4, scripts/utilization.py |
+| function | the locked bench, which checks both stream handshakes at every clk edge with rst_n low | 16 of 16 bench items, 160 cycles a window (clk_reset fails on 8276383 and passes on 7392e9e); gate-level bench on the synthesized and final netlists, 24 of 24; `make bench-lanes` 160 at 5 and 10 lanes; four-state simulation passes | full-7 sign-off, `bench`, `gatesim`; CI |
+| coverage and mutants | 90% of lines and branches; the draw with the locked bench | 99.8% lines, 98.5% branches; 28 of 30 and 18 of 20, four survivors listed in tb/README.rst | CI of 7392e9e's RTL |
+| equivalence | final netlist against synthesis and RTL | `equiv` and `rtl` pass | full-7 sign-off |
+| crossings | every crossing with its scheme | 10 of 10, with rst_n's stream masks as an entry of scheme other (58 crossings without it) | full-7 sign-off, `crossings` |
+| outline | 54% at the floorplan, near-square | 170.10 um core (28,934 um2), 53.8%; die 174.42 um (30,422 um2), inside the locked 29,750 to 30,850 um2 | area-4, scripts/utilization.py; full-7 sign-off, `goals` |
 | floorplan and scan | the floorplan check, and its failure on the bad layout | every item passes (98 of 98); the bad layout fails | area-4, `make check-floorplan`, `make check-floorplan-fails` |
-| placed setup at SS | within 50 ps of the period in both modes | -1.6 ps (functional), +7,394.8 ps (shift), ideal clocks | area-4, `make place-slack` |
-| clock insertion and skew | 350 ps and 80 ps over every sink with the 13 macro pins, at SS and FF | clk 327.9 and 44.8 ps at SS, 231.1 and 43.0 ps at FF; pclk 112.3 and 28.6 ps at SS | area-4, scripts/clock_tree.py |
-| register clock-pin slew | 60 ps at TT, not thinner than release 1.1 | 44.5 ps on the placement estimate (release 1.1's tree: 50.6 ps on the same estimate) | area-4, `make tree-reports` |
-| test-enable slew | 250 ps at SS | 76.8 ps | area-4, `make tree-reports` |
-| global route | no overflow; setup at SS in both modes; hold counted | overflow 0; setup 0.0 ps (functional), +6,873.7 ps (shift); hold +9.8 ps at FF on the router's wires (-4.2 ps on the placement estimate), 2,117 hold cells | area-4, `make grt-slack` |
-| SLVT and gating share | at most 28%; at least 90% | 1.6% placed; 95.92% (9,036 of 9,420) | area-4 |
-| power at TT | at most 15.20, 38.36 and 60.00 mW; both ratios | not measured yet (DR-24) | |
-| static drop | 2% on each rail | not measured yet | |
+| setup and hold | no violation, every mode and corner | setup +24.05 ps at SS, hold +9.28 ps at FF | full-7 sign-off, `slack` |
+| clock insertion and skew | 350 ps and 80 ps over every sink with the 13 macro pins, at SS and FF | clk 310.8 and 51.9 ps at SS, 207.5 and 36.4 ps at FF; pclk 113.0 and 30.1 ps at SS | full-7, scripts/clock_tree.py |
+| clock-pin slew | 60 ps at TT | 46.9 ps at the worst register clock pin; 58.6 ps at the worst clock-gate clock pin (u_ref_luma's macro gate) | full-7 sign-off, `clocks`; `build/flow/reports/6_final_func_gate_slew_tt.txt` |
+| test-enable slew | 250 ps at SS | 86.8 ps | full-7, `build/flow/reports/6_final_func_enable_ss.txt` |
+| routing and DRC | no marker | none on full-7; full-8's ECO route leaves 121 markers and stops | full-7 sign-off, `routing`, `drc`; full-8 |
+| SLVT and gating share | at most 28%; at least 90% | 4.33% in the final layout; 95.92% (9,036 of 9,420) | full-7, scripts/slvt_share.py and scripts/gating_share.py |
+| power at TT | at most 15.20, 38.36 and 60.00 mW; both ratios | idle 15.41 mW (over 15.20), half rate 37.58, full load 58.25 mW; idle 13.08% and half rate 57.81% of full-load standard-cell power | full-7, sign-off `power`, scripts/power_ratios.py |
+| static drop | 2% on each rail | 20 um grid: VDD 2.42%, VSS 1.43% (fails); 10 um grid of main: 1.20% and 0.96% in a trial on full-7's routed database, not yet on its own layout | full-7 sign-off, `ir`; full-7 trial |
 
 ## RTL freeze
 
@@ -149,13 +156,20 @@ um square (30,422 um2), from 7,105.9 um2 of cells with scan flip-flops and
 
 ## Open items
 
+- Release 2.0 is not signed off. On main's 10 um grid, run full-8 stops at
+  the ECO: its route leaves 121 shorts and spacing markers on M2 to M4, also
+  when every net is routed again, and the cause is not found yet. Run full-7,
+  on the 20 um grid, passes every check but the static drop. signoff/pending
+  lists the drop, the views and the record.
+- Release 2.0's idle power is 15.41 mW at TT in run full-7, over release
+  1.1's 15.20 mW that 2.0 is to stay within (standard cells 2.75 mW against
+  2.54 mW; DR-24). The ratios are met (13.08% and 57.81%). The lever is in the
+  specification's Power intent.
+- The worst clock-gate clock pin of run full-7 has 58.6 ps of slew at TT
+  against 60 ps (u_ref_luma's macro gate).
+
 - Release 1.1's placed size is 68,067 cells against about 50,000, open in
-  signoff/pending. Release 2.0 projects about 49,900 cells (run area-4), which
-  closes the item only once a routed 2.0 layout measures it.
-- The new outline is not yet in the locked limits, so `make signoff` on main
-  fails the outline goal (32,800 to 34,000 um2) against 2.0's 30,422 um2.
-  It would also fail the views check and the record check, since views/ and
-  runs/signoff.csv hold release 1.1's. All three stand in signoff/pending.
+  signoff/pending. Release 2.0's routed layout of run full-7 holds 50,041.
 - Four mutants survive the draw at four lanes (two survived in release 1.1),
   and the locked bench cannot gain a case for them in this release.
   tb/README.rst gives the argument for each. At four lanes no bench run
@@ -163,11 +177,6 @@ um square (30,422 um2), from 7,105.9 um2 of cells with scan flip-flops and
 - DR-22 (two matcher results three cycles apart) is fixed in the RTL, but
   the locked bench has no case that reaches it. A probe bench outside the
   project showed the fault and the fix.
-- The static drop of the new power grid is not measured: the pre-route
-  estimate of run outline-1 is not calibrated, and the 2% limit waits for a
-  routed 2.0 layout.
-- The idle ratio of 2.0 is not measured. The weight tables' 34 gates and the
-  drain's ungated pointers add to the idle load while full load falls (DR-24).
 - Of the three closes right behind an accepted frame in the framing run
   (DR-14), only the close by a cleared ENABLE fails when the accumulator
   does not wait for the pass ahead of it. For the close by a dropped last
