@@ -213,8 +213,42 @@ progress "changes routed globally"
 
 # Detailed route the changes
 # On a routed block the router can stop at a pin without an access point (DRT-1231), on a net the ECO did not
-# touch. Those nets lose their wires too and the route runs again.
+# touch, and it finds an access point once that net's wires are removed. A stopped route leaves its partial wires
+# in the database, and the next route cannot repair them: in run full-8 the retry kept 121 shorts and end-of-line
+# markers at the edges of the first pass's routing windows, while the same route started again from the wires
+# before the first attempt, with the stopped net's wires removed, ended with none. So every wire is copied aside
+# before the route, and after a stop all wires are put back from the copies and the nets named in the errors lose
+# theirs before the route runs again.
+proc copy_wires {} {
+  set block [ord::get_db_block]
+  set copies {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+      dict set copies $net $copy
+    }
+  }
+  return $copies
+}
+proc restore_wires {copies} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  dict for {net copy} $copies {
+    set wire [odb::dbWire_create $block]
+    $wire append $copy
+    $wire attach $net
+  }
+}
 set drc_report $report_dir/5_3_eco_drc.rpt
+set unrouted {}
+set wires_before [copy_wires]
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {tee -variable route_log [list detailed_route -droute_end_iter 20 -output_drc $drc_report \
       -verbose 1]} message]} {
@@ -225,13 +259,25 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco: detailed routing failed: $message"
   }
   foreach net $stuck {
+    if {$net ni $unrouted} {
+      lappend unrouted $net
+    }
+  }
+  restore_wires $wires_before
+  foreach net $unrouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  progress "attempt $attempt stopped at [llength $stuck] nets without pin access, their wires removed"
+  progress "attempt $attempt stopped at [llength $stuck] nets without pin access; wires restored, [llength $unrouted] removed"
 }
+# The copies belong to no net, and the database warns as it destroys each one (ODB-0062).
+suppress_message ODB 62
+dict for {net copy} $wires_before {
+  odb::dbWire_destroy $copy
+}
+unsuppress_message ODB 62
 progress "detailed route done"
 
 # Markers against the routed database
