@@ -165,12 +165,13 @@ $(ROUTE_DB): $(STAMP_DIR)/route $(GRT_DB)
 
 # Hold ECO on the routed database
 export ECO_DB = $(FLOW_DIR)/5_3_eco.odb
-ECO_INPUTS = $(ROUTE_DB) flow/setup.tcl flow/eco.tcl $(SDC)
+export ECO_PLACED_DB = $(FLOW_DIR)/5_3_eco_placed.odb
+ECO_INPUTS = $(ROUTE_DB) flow/setup.tcl flow/eco.sh flow/eco.tcl flow/eco_common.tcl flow/eco_route.tcl $(SDC)
 eco: $(ECO_DB)
 $(STAMP_DIR)/eco: $(ROUTE_DB) FORCE
 	@+$(call stamp,$@,$(ECO_INPUTS),)
 $(ECO_DB): $(STAMP_DIR)/eco $(ROUTE_DB)
-	@$(call run_stage,5_3_eco,$(OPENROAD) -no_init -threads $(THREADS) -exit flow/eco.tcl)
+	@$(call run_stage,5_3_eco,OPENROAD=$(OPENROAD) sh flow/eco.sh)
 
 # Global route pictures
 GRT_IMAGES = $(REPORT_DIR)/5_1_grt_layout.png $(REPORT_DIR)/5_1_grt_congestion.png

@@ -1,89 +1,8 @@
-# Dianthus hold ECO
+# Dianthus hold ECO, first part: repair, placement and global route of the changes
+# flow/eco_route.tcl routes the changes in detail from the database that this part writes, in a process of its
+# own (see there), and writes the ECO database.
 source [file join [file dirname [info script]] setup.tcl]
-
-set corners {ss tt ff}
-
-# Extract and annotate every corner
-# Extraction rewrites every routed wire and drops the router's patches, and the detailed router then stops on
-# broken nets (DRT-0206). Each wire is copied aside first and put back afterwards, without its RC network. The
-# kit has one set of extraction rules, read for each corner.
-proc annotate {spef} {
-  global platform corners
-  set block [ord::get_db_block]
-  set copies {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set copy [odb::dbWire_create $block]
-      $copy append $wire
-      dict set copies $net $copy
-    }
-  }
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  dict for {net copy} $copies {
-    $net destroyParasitics
-    odb::dbWire_destroy [$net getWire]
-    $copy attach $net
-  }
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-}
-
-# Setup and hold at each corner
-proc slack_summary {label} {
-  global corners
-  foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    set failing [llength [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max 0]]
-    puts [format "eco: %-9s %s setup WNS %6.1f ps, hold WNS %6.1f ps TNS %7.1f ps, %d hold endpoints failing" \
-      $label [string toupper $corner] [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}] $failing]
-  }
-}
-
-# Nets named in the router's pin access errors
-# The messages name an instance pin or a net.
-proc access_nets {route_log} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach line [split $route_log \n] {
-    if {![string match "*DRT-1231*" $line]} {
-      continue
-    }
-    foreach word [regexp -all -inline {[^\s(),]+} $line] {
-      set net [$block findNet $word]
-      set slash [string last / $word]
-      if {$net eq "NULL" && $slash > 0} {
-        set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
-        if {$inst ne "NULL"} {
-          set pin [$inst findITerm [string range $word [expr {$slash + 1}] end]]
-          if {$pin ne "NULL"} {
-            set net [$pin getNet]
-          }
-        }
-      }
-      if {$net ne "NULL" && $net ni $nets} {
-        lappend nets $net
-      }
-    }
-  }
-  return $nets
-}
-
-# Markers in a router report
-proc count_markers {report} {
-  if {![file exists $report]} {
-    error "eco: $report is missing, so the routing markers cannot be compared"
-  }
-  set handle [open $report]
-  set markers [regexp -all -line {^violation type:} [read $handle]]
-  close $handle
-  return $markers
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # Routed design at all three corners
 read_libraries $corners
@@ -106,28 +25,10 @@ foreach net [$block getNets] {
 }
 progress "$renamed nets renamed apart from their instances"
 
-# Parasitics before the constraints
-# The SDC picks the register nearest the mean clock arrival as the port budgets' reference when it is read, so
-# the wires must be annotated by then, as sign-off does. Read after the SDC, the choice moved port hold by
-# 13 ps at FF. The SPEF is read again once the SDC has asked for arrivals. The SDC carries the 5% derates on
-# cells and nets.
-define_process_corner -ext_model_index 0 X
+# Parasitics and constraints
 set eco_stem [file rootname $::env(ECO_DB)]
-annotate ${eco_stem}_before.spef
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner ${eco_stem}_before.spef
-}
+timing_setup ${eco_stem}_before.spef
 progress "parasitics extracted"
-
-# Free the test ports
-# The shift mode's hold paths are repaired with the functional ones. The ports get no input delay, and hold repair
-# is kept off their fan-out in case one is given later.
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
-set_false_path -hold -from $test_ports
 slack_summary before
 
 # Repair slew and capacitance on the routed wires
@@ -211,88 +112,6 @@ progress "wires of [llength $touched] nets removed"
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt -verbose
 progress "changes routed globally"
 
-# Detailed route the changes
-# On a routed block the router can stop at a pin without an access point (DRT-1231), on a net the ECO did not
-# touch, and it finds an access point once that net's wires are removed. A stopped route leaves its partial wires
-# in the database, and the next route cannot repair them: in run full-8 the retry kept 121 shorts and end-of-line
-# markers at the edges of the first pass's routing windows, while the same route started again from the wires
-# before the first attempt, with the stopped net's wires removed, ended with none. So every wire is copied aside
-# before the route, and after a stop all wires are put back from the copies and the nets named in the errors lose
-# theirs before the route runs again.
-proc copy_wires {} {
-  set block [ord::get_db_block]
-  set copies {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set copy [odb::dbWire_create $block]
-      $copy append $wire
-      dict set copies $net $copy
-    }
-  }
-  return $copies
-}
-proc restore_wires {copies} {
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  dict for {net copy} $copies {
-    set wire [odb::dbWire_create $block]
-    $wire append $copy
-    $wire attach $net
-  }
-}
-set drc_report $report_dir/5_3_eco_drc.rpt
-set unrouted {}
-set wires_before [copy_wires]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable route_log [list detailed_route -droute_end_iter 20 -output_drc $drc_report \
-      -verbose 1]} message]} {
-    break
-  }
-  set stuck [access_nets $route_log]
-  if {$attempt == 3 || [llength $stuck] == 0} {
-    error "eco: detailed routing failed: $message"
-  }
-  foreach net $stuck {
-    if {$net ni $unrouted} {
-      lappend unrouted $net
-    }
-  }
-  restore_wires $wires_before
-  foreach net $unrouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  progress "attempt $attempt stopped at [llength $stuck] nets without pin access; wires restored, [llength $unrouted] removed"
-}
-# The copies belong to no net, and the database warns as it destroys each one (ODB-0062).
-suppress_message ODB 62
-dict for {net copy} $wires_before {
-  odb::dbWire_destroy $copy
-}
-unsuppress_message ODB 62
-progress "detailed route done"
-
-# Markers against the routed database
-set markers_before [count_markers $report_dir/5_2_route_drc.rpt]
-set markers [drt::detailed_route_num_drvs]
-puts "eco: routing markers $markers_before before, $markers after"
-if {$markers > $markers_before} {
-  error "eco: the ECO leaves [expr {$markers - $markers_before}] routing markers more, see $drc_report"
-}
-
-# Slack on the new wires
-annotate $eco_stem.spef
-slack_summary after
-report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $report_dir/5_3_eco_hold.txt
-report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -digits 1 > $report_dir/5_3_eco_setup.txt
-
-write_db $::env(ECO_DB)
-progress "wrote $::env(ECO_DB)"
+# Database for the detailed route
+write_db $::env(ECO_PLACED_DB)
+progress "wrote $::env(ECO_PLACED_DB)"
