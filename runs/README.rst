@@ -379,3 +379,25 @@ is the standard-cell area of the placed design, without taps and macros.
      -
      -
      - full-8.rst
+   * - full-9
+     - 63011e8 (the ECO's route in a process of its own), on full-8's build folder from the ECO at 8 threads
+     - GDS and full sign-off: every check passes on the layout; ir, record and rebuilt wait only on their pending rows and the views (0680838)
+     - +22.1
+     - 0.0
+     - +9.3
+     - 0
+     - 0 router, 0 deck
+     - 50,044
+     - 8,071
+     - full-9.rst
+   * - full-10
+     - 63011e8, from an empty build folder at 8 threads
+     - final layout and views byte-identical to full-9's; sign-off stopped after placement and grid passed
+     - +22.1 (final stage)
+     - 0.0
+     - +9.9 (final stage)
+     - 0
+     - 0 router
+     - 50,044
+     - 8,071
+     - full-9.rst
