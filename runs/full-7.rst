@@ -114,9 +114,11 @@ y = 22.16 um (2.09 mA in 0.544 um), and on VSS, with its strap over the
 bank, the drop is 1.43%.
 
 Three grids were tried on this run's routed database, each built by the
-project's grid script after the old straps and supply pins were removed and
-then solved by the sign-off command's own IR script with the new M9 pins as
-sources (the unchanged grid gives 2.42% and 1.43% again, as sign-off does):
+project's grid script after the old straps and supply pins were removed
+(runs/full-7-regrid.tcl) and then solved by the sign-off command's own IR
+script with the new M9 pins as sources (the unchanged grid gives 2.42% and
+1.43% again, as sign-off does). The solver's script is the command's and is
+not kept in the project:
 
 .. list-table::
    :header-rows: 1

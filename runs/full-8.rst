@@ -51,3 +51,9 @@ No final database, GDS or sign-off run exists for this grid. Its static drop
 stands only as the trial of run full-7: 1.20% on VDD and 0.96% on VSS,
 solved by the sign-off command's IR script on full-7's routed database with
 the grid rebuilt.
+
+Run full-9 (runs/full-9.rst) found the cause: the whole-design trial, like
+the script's retry, ran in the process that had stopped, and a second route
+there keeps the 121 markers whatever the database holds. A new process that
+reads the database saved before the route, with the stopped net's wires
+removed, routes to 0 markers.
