@@ -288,7 +288,9 @@ plan.
        tables back to two gates with a hold select, 920 cells). The ratios
        are measured on the first routed 2.0 layout.
      - scripts/power_ratios.py on the idle, half-rate and workload runs of the
-       first routed 2.0 layout (not run in this part)
+       routed 2.0 layouts: idle 13.09% and half rate 57.81% in runs full-9 and
+       release-2.0 (13.08% and 57.81% in full-7); the idle power with the
+       macros, 15.41 mW, stays over release 1.1's 15.20 mW
    * - DR-25
      - The Floorplan section was drawn for a 165.24 um core and gave 171.9 um
        for 7,000 um2 of cells, where the rule gives 169.56 um.

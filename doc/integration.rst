@@ -1,28 +1,26 @@
 Integration notes
 =================
 
-``dianthus`` is one flat hard block on ASAP7, 183.06 um square, with a core
+``dianthus`` is one flat hard block on ASAP7, 174.42 um square, with a core
 clock (clk, 1.0 GHz), an APB clock (pclk, 200 MHz) and one supply. This page
 is for you when you place it in the ISP. Ports, registers and formats are in
 :doc:`interface`.
 
-The views and figures on this page come from run full-6, the development
-build of release 1.1, in which every SRAM macro has a clock gate of its own
-(:doc:`release`). Full-6 is run full-5's layout to detailed routing with
-the ECO run again with a slew margin. The sign-off command passes on it (``SIGNOFF PASS``, 29
-checks passed), and so do the project's own checks, the idle and half-rate
-power ratios and the idle macro-power check among them. Release 1.1 (commit
-6d38cbe, run release-1.1) was built from an empty build folder and gives the
-same views and figures as full-6; the views of release 1.0.1 (run full-4)
-are in its commit, 58234e8. Each figure below names the run it comes from.
+The views and figures on this page come from run full-9, the development
+build of release 2.0 on the flow inputs of commit 63011e8 (:doc:`release`).
+Release 2.0 (commit 0680838, run release-2.0) was built from an empty build
+folder and gives SIGNOFF PASS with the project's own checks passing. Its
+final netlist, DEF, GDS and views are byte-identical to full-9's, and so are
+those of run full-10. Where this page compares with release 1.1, the figures
+are those of run full-6, the development build of release 1.1 (commit
+6d38cbe). Each figure below names the run it comes from.
 
 Views
 -----
 
 ``make views`` writes every view from the final database
-(``build/flow/6_final.odb``) and its GDS. It took about 11 minutes on run
-full-4's database, and about 6 minutes on full-6's with four jobs side by
-side.
+(``build/flow/6_final.odb``) and its GDS. In run full-9 each view took
+between 14 s and 56 s to write.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +56,8 @@ side.
      - every chain with its clock, length, inversion and flip-flops in order
 
 The committed LEF and Liberty files are copies of the ones under
-``build/flow/views``, and the sign-off run holds them equal.
+``build/flow/views``, and the sign-off run holds them equal. The copies of
+commit 0680838 are byte-identical to full-9's.
 
 Each timing model is written in an OpenROAD session of its own, with only
 its corner's Liberty and parasitics loaded. The models are written from the
@@ -76,13 +75,13 @@ same parasitics. Read each with its corner (``read_spef -corner``).
 The SDC files are the project's own constraints with one change. The project
 finds the register from which each port budget counts with a procedure of
 its sign-off installation. In the copies, that register is named (for example
-``u_matcher.g_lane[0].u_lane.luma_sample[162]$_DFF_P_/CLK`` for clk and
-``u_bridge.prdata[22]$_SDFFE_PP0P_/CLK`` for pclk in the functional mode on
-full-6's layout), and the clocks are propagated. The sign-off run of full-6,
+``u_regs.err$_SDFFE_PP0P_/CLK`` for clk and
+``u_bridge.prdata[23]$_SDFFE_PP0P_/CLK`` for pclk in the functional mode on
+full-9's layout), and the clocks are propagated. The sign-off run of full-9,
 with the project's constraints and the SPEF of each corner, gives a worst
-setup slack of +31.1 ps at SS in the functional mode and a worst hold slack
-of +24.7 ps at SS, +16.3 ps at TT and +9.6 ps at FF, equal in both modes.
-The copies themselves have not been read back on full-6's layout, so no
+setup slack of +22.1 ps at SS in the functional mode and a worst hold slack
+of +18.5 ps at SS, +13.7 ps at TT and +9.3 ps at FF, equal in both modes.
+The copies themselves have not been read back on full-9's layout, so no
 slack is given for them. Note that OpenSTA passes no
 clock edge through an ICG cell whose test enable is held at 1. In the shift
 mode it therefore leaves the registers behind clock gates untimed, while the
@@ -95,8 +94,10 @@ Every signal pin is a 24 nm by 84 nm rectangle at the block's edge, on M4 on
 the west and east edges and on M5 on the south edge, at a pitch of 0.24 um.
 The north edge has no pins. Bus bits ascend from bit 0 at the south end of a
 west or east group and at the west end of a south group. The positions below
-are read from the abstract of run full-4; every signal and supply pin is
-the same in the abstracts of full-2 and full-6.
+are read from the abstract of run full-9 and agree with its final DEF. The
+groups keep release 1.1's edges and order. The west and south groups have
+moved with the smaller outline, while clk and the east group keep their
+places.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +116,7 @@ the same in the abstracts of full-2 and full-6.
    * - west
      - M4
      - 156
-     - y = 94.428 to 131.628
+     - y = 85.788 to 122.988
      - rst_n, s_win_tvalid, s_win_tready, s_win_tlast, s_win_tuser[23:0],
        s_win_tdata[127:0]
    * - east
@@ -127,29 +128,32 @@ the same in the abstracts of full-2 and full-6.
    * - south
      - M5
      - 88
-     - x = 71.148 to 92.028
+     - x = 52.188 to 73.068
      - pclk, presetn, apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0],
        apb_pstrb[3:0], apb_pwdata[31:0], apb_pready, apb_pslverr, apb_irq,
        apb_prdata[31:0]
    * - south
      - M5
      - 20
-     - x = 92.268 to 96.828
+     - x = 78.108 to 82.668
      - scan_en, test_mode, scan_in[8:0], scan_out[8:0]
 
-The abstract obstructs M1 and M2 over the whole block and holds the block's
-own wires on M3 to M7 as obstructions (3,228, 4,896, 3,054, 811 and 123
-rectangles on full-6), so a router can pass over the block in the gaps. The
-block's timing was closed without wires of yours above it: if you want none,
-put a routing blockage over the block on M1 to M7. The obstructions also
-cover the supply straps on M8 and M9 and the cells' threshold-voltage layers.
+The abstract obstructs M1 and M2 over every row and macro, which leaves only
+narrow strips beside the macros open on those layers. It holds the block's
+own wires on M3 to M7 as obstructions (2,552, 3,585, 3,214, 837 and 134
+rectangles in full-9's abstract), so a router can pass over the block in the
+gaps. The block's timing was closed without wires of yours above it. If you
+want none there, put a routing blockage over the block on M1 to M7. The
+obstructions also cover the supply straps on M8 and M9 and the cells'
+threshold-voltage layers.
 
 Supply pins and IR drop
 -----------------------
 
 The block has one supply, VDD, and one ground, VSS. Both are pins made of
-straps 1.6 um wide on M8 (east to west) and M9 (north to south), nine of each
-net on each layer at a pitch of 20 um.
+straps 1.6 um wide on M8 (east to west) and M9 (north to south), 17 of each
+net on each layer at a pitch of 10 um. On each layer the straps come in
+pairs, a VSS strap and then a VDD strap 5 um on.
 
 .. list-table::
    :header-rows: 1
@@ -160,39 +164,39 @@ net on each layer at a pitch of 20 um.
      - extent (um)
    * - VDD
      - M9
-     - x = 17.16 + 20k, k = 0 to 8
-     - y = 2.151 to 180.909
+     - x = 9.66 + 10k, k = 0 to 16
+     - y = 2.151 to 172.269
    * - VSS
      - M9
-     - x = 7.16 + 20k
-     - y = 2.151 to 180.909
+     - x = 4.66 + 10k
+     - y = 2.151 to 172.269
    * - VDD
      - M8
-     - y = 17.16 + 20k
-     - x = 2.16 to 180.9
+     - y = 9.66 + 10k
+     - x = 2.16 to 172.26
    * - VSS
      - M8
-     - y = 7.16 + 20k
-     - x = 2.16 to 180.9
+     - y = 4.66 + 10k
+     - x = 2.16 to 172.26
 
 M9 is the kit's top routing layer, so your grid's M9 straps must lie on the
-block's M9 straps. In the sign-off run of full-6, with the M9 straps as ideal
-sources, the static drop was 11.1 mV (1.59% of 0.70 V) on VDD, at
-u_acc_bank2, and 10.4 mV (1.49%) on VSS, at u_acc_bank1, against the
-specification's 2% on each rail (1.90% and 1.79% in release 1.0.1). That run
-counted 60.00 mW at TT from the workload on the final netlist (the full-load
-figure under Power). Of that, 37.31 mW is macro power: each
-macro's power from its Liberty view at that activity, plus the
-specification's 1.5 mW for each 256x128 or 64x256 macro (five of them) and
-1.0 mW for each 128x64 macro (four), 11.5 mW in all. Your grid's drop to the
-block's straps adds to these figures, so the ISP's own share of the drop
-must be budgeted with them.
+block's M9 straps. In the sign-off run of full-9, with the 17 M9 straps of
+each net as ideal sources, the static drop was 8.43 mV (1.20% of 0.70 V) on
+VDD and 6.72 mV (0.96%) on VSS, both at u_acc_bank0, against the
+specification's 2% on each rail. Release 1.1 dropped 1.59% and 1.49% on its
+20 um grid (full-6). The run counted 58.26 mW at TT from the workload on the
+final netlist (the full-load figure under Power). Of that, 37.25 mW is macro
+power, which is each macro's power from its Liberty view at that activity
+plus the specification's 1.5 mW for each 256x128 or 64x256 macro (five of
+them) and 1.0 mW for each 128x64 macro (four), 11.5 mW in all. Your grid's
+drop to the block's straps adds to these figures, so the ISP's own share of
+the drop must be budgeted with them.
 
 Power
 -----
 
 The power figures come from the sign-off command's power check on the final
-netlist of run full-6 with its extracted parasitics, at TT (0.70 V, 25 C) in
+netlist of run full-9 with its extracted parasitics, at TT (0.70 V, 25 C) in
 the functional mode, with clk at 1.0 GHz and pclk at 200 MHz. Each figure has
 a testbench run of its own on that netlist. Activity is counted only over the
 span in which the run carries its load, so the reset and the configuration at
@@ -211,76 +215,84 @@ comes from a simulation without cell delays.
    * - full load
      - ``workload``
      - two 16-frame tiles back to back, a window every 160 cycles
-     - 4,140.5 to 9,561.5 (5,421) of 11,768.9
-     - 100% of 234,709
+     - 4,140.5 to 9,560.5 (5,420) of 11,768.9
+     - 100% of 182,782
    * - idle
      - ``idle``
      - clocks running, no windows
      - 4,293.9 to 6,293.0 (1,999) of 7,863.9
-     - 100% of 234,709
+     - 100% of 182,782
    * - half rate
      - ``half_rate``
      - one 16-frame tile, a window every 320 cycles
-     - 4,140.5 to 9,401.5 (5,261) of 11,608.9
-     - 100% of 234,709
+     - 4,140.5 to 9,400.5 (5,260) of 11,608.9
+     - 100% of 182,782
 
 Each macro is clocked through a clock gate that opens only in the cycles that
 access it, so a macro's power follows its accesses. Macro power is each
 macro's Liberty power at the run's activity plus the specification's 1.5 mW
 for each 256x128 or 64x256 macro and 1.0 mW for each 128x64 macro, 11.5 mW in
 all (see Supply pins and IR drop). The standard-cell figure includes the
-clock tree's buffers and clock gates, which are also given alone. Release
-1.0.1, whose macro clocks ran free, is given beside each figure.
+clock network's buffers and clock gates, which the power report also gives
+alone as its clock group. The figures below are those of full-9, with
+release 1.1's totals (full-6) beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - load
      - standard cells (mW)
-     - of which clock tree (mW)
+     - of which clock network (mW)
      - macros (mW)
      - total (mW)
-     - release 1.0.1 total (mW)
+     - release 1.1 total (mW)
    * - full load
-     - 22.69
-     - 6.26
-     - 37.31
+     - 21.02
+     - 6.78
+     - 37.25
+     - 58.26
      - 60.00
-     - 70.58
    * - idle
-     - 2.54
-     - 1.93
+     - 2.75
+     - 2.18
      - 12.66
+     - 15.41
      - 15.20
-     - 50.41
    * - half rate
-     - 12.90
-     - 4.18
-     - 25.46
+     - 12.15
+     - 4.56
+     - 25.43
+     - 37.58
      - 38.36
-     - 60.78
 
-The macros by master, release 1.0.1 against full-6:
+Release 2.0 was to keep the idle power within release 1.1's 15.20 mW. At
+15.41 mW it does not, because the standard cells take 2.75 mW at idle
+against 2.54 mW in release 1.1 (full-6), while the macros take 12.66 mW in
+both. This stays an open item of the sign-off record (row idle_power in
+signoff/pending).
+
+The macros by master, release 1.1 (full-6) against release 2.0 (full-9),
+from the instance tables of the three power checks:
 
 .. list-table::
    :header-rows: 1
 
    * - master (count)
-     - full load (mW)
-     - idle (mW)
-     - half rate (mW)
+     - full load, 1.1 and 2.0 (mW)
+     - idle, 1.1 and 2.0 (mW)
+     - half rate, 1.1 and 2.0 (mW)
    * - fakeram_256x128 (3)
-     - 12.99, now 11.53
-     - 12.96, now 4.89
-     - 12.97, now 8.31
+     - 11.53, 11.51
+     - 4.89, 4.89
+     - 8.31, 8.30
    * - fakeram7_64x256 (2)
-     - 8.69, now 4.19
-     - 8.64, now 3.26
-     - 8.66, now 3.74
+     - 4.19, 4.18
+     - 3.26, 3.26
+     - 3.74, 3.74
    * - fakeregfile_128x64 (4)
-     - 26.19, now 21.59
-     - 26.04, now 4.52
-     - 26.11, now 13.42
+     - 21.59, 21.55
+     - 4.52, 4.52
+     - 13.42, 13.40
 
 At idle every macro gate stays shut, so each macro takes its leakage
 (0.129 mW) and the specification's figure. At full load the accumulator
@@ -293,7 +305,7 @@ measured three different runs of one design in one mode and at one corner,
 and divides the standard-cell figures. ``scripts/macro_power.py`` holds the
 macros' idle power to the specification's figures plus their leakage plus
 0.5 mW, so that a macro gate that never closes fails. All pass on run
-full-6:
+full-9:
 
 .. list-table::
    :header-rows: 1
@@ -305,28 +317,29 @@ full-6:
      - run
    * - idle standard-cell power
      - at most 15% of full load
-     - 11.2% (2.54 of 22.69 mW)
+     - 13.09% (2.75 of 21.02 mW)
      - passes
-     - full-6, ``scripts/power_ratios.py``
+     - full-9, ``scripts/power_ratios.py``
    * - half-rate standard-cell power
      - at most 60% of full load
-     - 56.9% (12.90 of 22.69 mW)
+     - 57.81% (12.15 of 21.02 mW)
      - passes
-     - full-6, ``scripts/power_ratios.py``
+     - full-9, ``scripts/power_ratios.py``
    * - macro power at idle
      - at most 13.16 mW (11.5 mW, leakage 1.16 mW, 0.5 mW)
      - 12.66 mW
      - passes
-     - full-6, ``scripts/macro_power.py``
+     - full-9, ``scripts/macro_power.py``
    * - flip-flops behind clock gates
      - at least 90%
-     - 96.1% (8,934 of 9,300)
+     - 95.92% (9,036 of 9,420)
      - passes
-     - full-6, ``scripts/gating_share.py`` on the final netlist
+     - full-9, ``scripts/gating_share.py`` on the final netlist
 
-At idle the clock tree takes 1.93 of the 2.54 mW: the trunk, branch,
-ungated leaf and delay buffers above the gates run on every cycle, while the
-gates stay shut and their leaf buffers and balance delay stand still.
+At idle the clock network takes 2.18 of the 2.75 mW in full-9. The trunk,
+branch, ungated leaf and delay buffers above the gates run on every cycle,
+while the gates stay shut and their leaf buffers and balance delay stand
+still.
 
 Clocks
 ------
@@ -352,8 +365,8 @@ The specification allows at most 350 ps of insertion delay and 80 ps of skew
 inside the block at every corner, so that you can balance clk with the ISP's
 other blocks. The figures below are the latest and the spread of the arrival
 at every clock sink, macro clock pins included, measured by
-``scripts/clock_tree.py`` on full-6's final database with the SPEF of each
-corner. The clk tree reaches 9,224 sinks, 13 of them macro clock pins, and
+``scripts/clock_tree.py`` on full-9's final database with the SPEF of each
+corner. The clk tree reaches 9,344 sinks, 13 of them macro clock pins, and
 the pclk tree 89.
 
 .. list-table::
@@ -366,48 +379,49 @@ the pclk tree 89.
      - run
    * - clk
      - SS
-     - 309.9
-     - 45.6
-     - full-6
+     - 312.1
+     - 52.6
+     - full-9
    * - clk
      - TT
-     - 251.5
-     - 40.8
-     - full-6
+     - 244.6
+     - 43.5
+     - full-9
    * - clk
      - FF
-     - 221.8
-     - 42.9
-     - full-6
+     - 209.3
+     - 38.2
+     - full-9
    * - pclk
      - SS
      - 112.8
-     - 29.0
-     - full-6
+     - 29.8
+     - full-9
    * - pclk
      - TT
      - 85.6
-     - 22.5
-     - full-6
+     - 23.2
+     - full-9
    * - pclk
      - FF
-     - 71.2
-     - 19.1
-     - full-6
+     - 71.3
+     - 19.9
+     - full-9
 
-Every figure is within both limits on run full-6, with 40.1 ps of margin on
-the insertion of clk at SS. The 13 macro clock pins are sinks like the
-registers, each behind its macro's gate. The SS and FF figures come from the sign-off
-run's own clock check, the TT figures from the same script run alone with
-``--corners tt``.
+Every figure is within both limits on run full-9, with 37.9 ps of margin on
+the insertion of clk at SS. Release 1.1 had 309.9 ps of insertion and 45.6 ps
+of skew there (full-6). The 13 macro clock pins are sinks like the
+registers, each behind its macro's gate. The SS and FF figures come from the
+sign-off run's own clock check. The TT figures come from the same script run
+alone with ``--corners tt`` on full-9's final database and its SPEF.
 
 The tree is built so that little of it runs while the block idles: the clock
 gates stand near the top, each copied once for every region of up to 96 of
 its registers, and the leaf buffers and the balance delay hang below them.
-In the final netlist of full-6, only 4 trunk buffers, 48 branch buffers, 34
-buffers of ungated leaves and 57 delay cells run on every cycle. The macros'
-clocks hang below their gates, where release 1.0.1 had 9 free-running macro
-clock buffers.
+In the final database of full-9, only 4 trunk buffers, 48 branch buffers,
+51 buffers of ungated leaves and 130 delay cells run on every cycle, counted
+over both clocks from the clock port down to the first clock gate (full-6:
+4, 48, 34 and 57). The macros' clocks hang below their gates.
 
 Port budgets
 ------------
@@ -417,8 +431,8 @@ registers, not from the clock pin. The SDC names a register near that mean as
 the reference pin of every input and output delay. When your registers at an
 interface are clocked at the block's mean arrival, the budget below is the
 time that your side may use, and the block takes the rest of the period. The
-sign-off run of full-6 measured these mean arrivals (full-4: 260.7, 207.0 and
-179.6 ps for clk):
+sign-off run of full-9 measured these mean arrivals (release 1.1, full-6:
+263.1, 209.2 and 181.5 ps for clk):
 
 .. list-table::
    :header-rows: 1
@@ -429,15 +443,15 @@ sign-off run of full-6 measured these mean arrivals (full-4: 260.7, 207.0 and
      - FF (ps)
      - run
    * - clk
-     - 263.1
-     - 209.2
-     - 181.5
-     - full-6 sign-off
+     - 261.7
+     - 206.2
+     - 177.6
+     - full-9 sign-off
    * - pclk
-     - 98.8
-     - 75.2
-     - 62.8
-     - full-6 sign-off
+     - 99.3
+     - 75.5
+     - 63.0
+     - full-9 sign-off
 
 The budgets are equal in both modes, apart from the scan ports. Every input
 is driven by BUFx2_ASAP7_75t_R in the SDC, clocks and resets included.
@@ -588,7 +602,7 @@ are stitched by placement and, once the clock tree stands, stitched again in
 the order of each flip-flop's leaf driver, so that the flip-flops of one leaf
 follow each other. ASAP7's scan flip-flop has only an inverted output, so
 every stage inverts. The inversion below is that of the whole chain, from
-scan_in to scan_out. The chains of run full-6, as listed in
+scan_in to scan_out. The chains of run full-9, as listed in
 ``build/flow/reports/scan_chains.txt``, are:
 
 .. list-table::
@@ -603,64 +617,64 @@ scan_in to scan_out. The chains of run full-6, as listed in
      - last flip-flop (before scan_out)
    * - 0
      - clk
-     - 1,152
-     - none
-     - ``u_regs.ttile[57]$_SDFFE_PP0P_``
-     - ``u_matcher.g_lane[2].u_lane.partial[35]$_DFF_P_``
+     - 1,167
+     - inverted
+     - ``u_regs.ttile[36]$_DFF_P_``
+     - ``u_matcher.g_lane[0].u_lane.difference[137]$_DFF_P_``
    * - 1
      - clk
-     - 1,152
-     - none
-     - ``u_matcher.g_lane[2].u_lane.partial[48]$_DFF_P_``
-     - ``u_matcher.g_lane[0].u_lane.difference[189]$_DFF_P_``
+     - 1,167
+     - inverted
+     - ``u_matcher.g_lane[0].u_lane.difference[138]$_DFF_P_``
+     - ``u_matcher.u_search.group_minimum[10]$_DFF_P_``
    * - 2
      - clk
-     - 1,152
-     - none
-     - ``u_matcher.g_lane[0].u_lane.difference[176]$_DFF_P_``
-     - ``u_ingest.g_half[0].columns[98]$_DFFE_PP_``
+     - 1,167
+     - inverted
+     - ``u_matcher.u_search.group_minimum[5]$_DFF_P_``
+     - ``u_matcher.luma_current[48]$_DFF_P_``
    * - 3
      - clk
-     - 1,151
-     - inverted
-     - ``u_ingest.g_half[0].columns[107]$_SDFFCE_PN0P_``
-     - ``u_matcher.g_lane[0].u_lane.difference[83]$_DFF_P_``
+     - 1,166
+     - none
+     - ``u_matcher.luma_current[65]$_DFF_P_``
+     - ``u_matcher.g_lane[3].u_lane.ref_sample[13]$_DFF_P_``
    * - 4
      - clk
-     - 1,151
-     - inverted
-     - ``u_matcher.g_lane[0].u_lane.difference[58]$_DFF_P_``
-     - ``u_matcher.g_lane[1].u_lane.difference[36]$_DFF_P_``
+     - 1,166
+     - none
+     - ``u_matcher.g_lane[3].u_lane.ref_sample[7]$_DFF_P_``
+     - ``u_matcher.g_lane[1].u_lane.luma_sample[111]$_DFF_P_``
    * - 5
      - clk
-     - 1,151
-     - inverted
-     - ``u_drain.out_beat[2]$_SDFF_PP0_``
-     - ``u_matcher.u_ref_row_bank.g_slot[4].value[151]$_DFF_P_``
+     - 1,166
+     - none
+     - ``u_matcher.g_lane[1].u_lane.luma_sample[110]$_DFF_P_``
+     - ``u_drain.u_fifo.g_slot[1].slot[24]$_DFF_P_``
    * - 6
      - clk
-     - 1,151
-     - inverted
-     - ``u_drain.out_beat[54]$_SDFF_PP0_``
-     - ``u_acc.g_delay[4].stage_pair[37]$_DFF_P_``
+     - 1,166
+     - none
+     - ``u_drain.u_fifo.g_slot[1].slot[102]$_DFF_P_``
+     - ``u_acc.g_delay[4].stage_pair[41]$_DFF_P_``
    * - 7
      - clk
-     - 1,151
-     - inverted
-     - ``u_acc.g_delay[4].stage_pair[11]$_DFF_P_``
-     - ``u_acc.g_lane[1].u_lane.product_middle[6]$_DFF_P_``
+     - 1,166
+     - none
+     - ``u_acc.g_delay[4].stage_pair[42]$_DFF_P_``
+     - ``u_drain.u_fifo.g_slot[3].slot[122]$_DFF_P_``
    * - 8
      - pclk
      - 89
      - inverted
-     - ``u_bridge.wdata[6]$_DFFE_PP_``
-     - ``u_bridge.prdata[28]$_SDFFE_PP0P_``
+     - ``u_bridge.addr[3]$_DFFE_PP_``
+     - ``u_bridge.prdata[29]$_SDFFE_PP0P_``
 
 To shift, hold scan_en and test_mode at 1 and rst_n and presetn at 1, and run
 both clocks at up to 100 MHz. Apply each chain's next bit to its scan_in
 before the rising edge of the chain's clock. A bit comes out on the chain's
 scan_out after as many rising edges as the chain is long, inverted if the
-chain inverts, so 1,152 cycles empty every chain. In the functional mode each
+chain inverts, so 1,167 cycles empty every chain. In the functional mode each
 scan_out follows the last flip-flop of its chain, so leave it unconnected or
 ignore it.
 
@@ -672,12 +686,12 @@ chain file and compares what comes out. Run it on the final netlist with:
 
    python3 scripts/scan_shift.py build/flow/6_final.v build/flow/reports/scan_chains.txt
 
-In the sign-off run of full-6 all nine chains of the final netlist shifted
-3,488 cycles without error:
+In the sign-off run of full-9 all nine chains of the final netlist shifted
+3,533 cycles without error:
 
 .. code-block:: text
 
-   scan_shift: PASS, 9 chains shift 3488 cycles without error (1389 s)
+   scan_shift: PASS, 9 chains shift 3533 cycles without error (649 s)
 
 Estimates
 ---------

@@ -390,7 +390,9 @@ the wires need them. The frozen four-lane design holds 46,128 cells after
 placement, 49,381 after the clock tree and 49,761 after global route, and
 with the 94 cells that release 1.1's ECO added it projects to about 49,900
 placed cells, against the target of at most 55,000 (run area-4 in
-``runs/``).
+``runs/``). The layout of release 2.0 (run full-9) holds 50,044 placed cells
+without taps and fillers, 7,952 (18.9%) more than the 42,092 of its
+synthesis.
 
 Slot schedule
 ~~~~~~~~~~~~~
@@ -770,12 +772,13 @@ with scan flops and the macros fill 54% of it:
 
 The side is rounded up to a whole number of 0.54 um steps. With 6,000 to
 7,000 um2 of cells this gives 163.62 to 169.56 um. The release 2.0 netlist
-has 7,105.9 um2 of cells with scan flip-flops, so its core is 170.10 um on a
-side (28,934 um2, 53.8% filled) and its die 174.42 um (30,422 um2). The
-arrangement below is drawn for that core and is set from the core edges by
-script, so it holds for any side from 158 to 172 um. Below 166 um the bank stack no longer
-fits 14 um clear of the south edge under the window stores, which is why the
-banks and the reference raw tile stand flush with the south edge.
+of run full-9 has 7,106.3 um2 of cells with scan flip-flops, so its core is
+170.10 um on a side (28,934 um2, 53.76% filled) and its die 174.42 um
+(30,422 um2). The arrangement below is drawn for that core and is set from
+the core edges by script, so it holds for any side from 158 to 172 um. Below
+166 um the bank stack no longer fits 14 um clear of the south edge under the
+window stores, which is why the banks and the reference raw tile stand flush
+with the south edge.
 
 .. code-block:: text
 
@@ -937,8 +940,9 @@ core edge, since the script rounds the offset to 0.1 um. The pitch is set
 by the 128x64 register files: each is 8.36 um wide and draws its current
 at one point in the sign-off solver, so its drop depends on how far a strap
 of each rail lies from its centre. On a 20 um pitch a bank 10 um from the
-nearest VDD strap dropped 2.42% (run full-7). The macros'
-supply pins are M4 bars across their width, which the
+nearest VDD strap dropped 2.42% (run full-7). On the 10 um pitch the worst
+drop is 1.20% on VDD and 0.96% on VSS, both at u_acc_bank0 (run full-9).
+The macros' supply pins are M4 bars across their width, which the
 M5 straps cross and join. The static drop is held to 2% of the supply on
 each rail, counting 1.5 mW for each 256x128 or 64x256 macro and 1.0 mW for
 each 128x64.
@@ -1038,8 +1042,11 @@ tile stream and APB. Setup is checked at SS with 30 ps of uncertainty, hold at
 FF with 10 ps, and 5% OCV on cells and nets. The placed design must have setup
 slack within 50 ps of the period before the clock tree. Hold buffers, budgeted at
 5,000 to 7,000 cells mostly at macro inputs and on scan paths, are counted in
-the placed size. Runs full-2 and full-4 needed 1,767 and 1,746, with the scan chains ordered by
-clock leaf and the kit's delay cells used for hold.
+the placed size. Run full-9 needed 1,972 (1,531 at the clock tree stage, 332
+at global route and 109 in the ECO), with the scan chains ordered by clock
+leaf and the kit's delay cells used for hold. Release 1.1 needed 1,624 (run
+full-6). The clock tree of full-9 also uses 341 of the kit's HB1xp67 delay
+cells as balance delay, so its layout holds 2,313 HB cells in all.
 
 Test
 ----

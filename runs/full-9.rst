@@ -82,8 +82,9 @@ Stages
 .. image:: full-9-congestion.png
 
 The final layout holds 50,044 standard cells without taps and fillers
-(9,420 flip-flops, 392 clock gates, 2,313 hold cells: 1,872 at the tree,
-332 at global route and 109 in the ECO).
+(9,420 flip-flops, 392 clock gates, 1,972 hold cells and 341 delay cells
+of the tree's balance). Of the hold cells, 1,531 come from the tree stage,
+332 from global route and 109 from the ECO.
 
 Sign-off
 --------
