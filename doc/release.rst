@@ -1,6 +1,71 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 brings the block to about 50,000 placed cells without cutting
+function. The units were rebuilt from a measurement of release 1.1's cells
+by unit, synthesis maps for area under the clock period, the matcher has
+four SAD lanes (SAD_LANES = 4), and the outline shrinks from 183.06 um to
+174.42 um square. At the top level rst_n now holds both stream handshakes
+quiet from the first clk edge at which it is low. The development build is
+run full-9 (runs/full-9.rst), and run full-10 built the same flow inputs
+from an empty build folder with byte-identical results. Release 2.0 is
+commit 0680838, built by ``make signoff`` from an empty build folder and the
+release run after it (runs/release-2.0.rst).
+
+What changes for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports, registers, formats and modes are those of release 1.1, and the
+throughput stays at 160 cycles a window. The abstract is smaller, so every
+pin has a new place (see :doc:`integration`, Pins), and the supply straps
+come in 17 pairs on a 10 um pitch. The netlist, LEF, Liberty timing models,
+SPEF and SDC views are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change
+   * - outline
+     - 174.42 um square (30,422 um2) around a 170.10 um core, from 183.06 um
+       (33,511 um2)
+   * - cells
+     - 42,092 at synthesis and 50,044 placed without taps (63,043 and
+       68,067 in release 1.1)
+   * - stream reset
+     - s_win_tready and m_tile_tvalid are low, and neither stream offers or
+       takes a beat, from the first clk edge at which rst_n is low; both SDCs
+       bound the new paths from rst_n
+   * - power grid
+     - M7 to M9 strap pairs on a 10 um pitch, so a strap of each rail lies
+       within 5 um of every macro centre; static drop 1.20% on VDD
+   * - power at TT
+     - full load 58.26 mW, half rate 37.58 mW and idle 15.41 mW (release
+       1.1: 60.00, 38.36 and 15.20 mW)
+   * - ECO
+     - the detailed route of the changes runs in a process of its own, again
+       after a pin-access stop
+
+Known limitations of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The idle power at TT is 15.41 mW, over release 1.1's 15.20 mW, which
+  release 2.0 was to keep. The standard cells take 2.75 mW at idle against
+  2.54 mW. Review row DR-24 gives the cause that the design predicts: the
+  weight tables' node gates and the normalizer's step gate toggle their
+  clock pins at idle, and the drain queue's pointers are ungated. It was not
+  measured by unit. Both locked ratios are met (idle 13.09%, half rate
+  57.81%).
+- Four mutants survive the draw at four lanes, and the locked bench has no
+  case that reaches DR-22 (two matcher results three cycles apart), which is
+  fixed in the RTL. tb/README.rst gives the argument for each survivor.
+- The kit's SRAM views are typical only, so every figure that involves a
+  macro is an estimate.
+
 Release 1.1
 -----------
 

@@ -401,3 +401,14 @@ is the standard-cell area of the placed design, without taps and macros.
      - 50,044
      - 8,071
      - full-9.rst
+   * - release-2.0
+     - 0680838, from an empty build folder at 8 threads
+     - GDS and full sign-off: SIGNOFF PASS, every own check passes; final layout and views byte-identical to full-9's
+     - +22.1
+     - 0.0
+     - +9.3
+     - 0
+     - 0 router, 0 deck
+     - 50,044
+     - 8,071
+     - release-2.0.rst
