@@ -140,8 +140,12 @@ um square (30,422 um2), from 7,105.9 um2 of cells with scan flip-flops and
   the specification state, so every timing, power and IR-drop figure that
   involves a macro is an estimate.
 - Thin margins on release 2.0: hold +9.3 ps at FF (the ECO repairs hold to
-  10 ps on its estimate, and 9.4 ps remain on the routed wires), and the worst clock-gate clock
-  pin at 56.0 ps of slew at TT against 60 ps.
+  10 ps on its estimate, and 9.4 ps remain on the routed wires), and the
+  worst clock-gate clock pin at 56.0 ps of slew at TT against 60 ps.
+- In every build of 2.0 the ECO's first detailed route stops at the scan
+  enable pin of u_drain.out_beat[53], which the router finds no access point
+  for, and the second route succeeds (runs/full-9.rst). Why the router finds
+  none on that untouched net was not found.
 - The crossing entry for rst_n's stream masks is of scheme other, which the
   sign-off command takes on its written reason and does not verify.
 
