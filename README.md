@@ -50,7 +50,7 @@ unless the row names another run.
 | target | specification | measured | run |
 |---|---|---|---|
 | function | bit-exact against the model; the locked bench, which checks both stream handshakes at every clk edge with rst_n low | 16 of 16 bench items, 12 of 12 runs pass; gate-level bench on the synthesized and final netlists, 24 of 24 | full-9 sign-off, `bench`, `gatesim` |
-| throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles); 160 at SAD_LANES = 5 and 10 on the RTL | full-9 sign-off, `bench`, `goals`; `make bench-lanes` in CI |
+| throughput | at most 160 cycles a window | 160 (workload), 160 (one-frame tiles); 160 at SAD_LANES = 5 and 10 on the RTL | full-9 sign-off, `bench`, `goals`; `make bench-lanes` in the CI run of commit 16e3da4 |
 | mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%); four survivors listed in tb/README.rst | full-9 sign-off, `mutants` |
 | coverage | 90% of lines and branches | 99.8% lines, 98.5% branches | full-9 sign-off, `coverage` |
 | equivalence | final netlist equal to the synthesized one and to the RTL | `equiv` passes (scan_en = 0); `rtl` passes, 110 of 30,120 compare points on 20,000 random cycles | full-9 sign-off, `equiv`, `rtl` |
@@ -68,7 +68,7 @@ unless the row names another run.
 | outline | 29,750 to 30,850 um2, width to height 0.97 to 1.03 | 174.42 um square, 30,422 um2 | full-9 sign-off, `goals` |
 | placed size | about 50,000 cells (at most 55,000 for release 2.0) | 50,044 cells without taps in the final layout, 1,972 of them hold cells | full-9, scripts/slvt_share.py and flow/stage_cells.py |
 | cells at synthesis | the plan of the specification, section Planned size | 42,092 (63,043 in release 1.1) | full-9 sign-off, `size` |
-| hold cells | 5,000 to 7,000 | 1,972 (1,531 at the tree, 332 at global route, 109 in the ECO), beside 341 delay cells of the tree's balance | full-9, flow/stage_cells.py and the hold cells' names |
+| hold cells | 5,000 to 7,000 | 1,972 (1,531 at the tree, 332 at global route, 109 in the ECO), beside 341 delay cells of the tree's balance; below the budget, which the placed size counts | full-9, flow/stage_cells.py and the hold cells' names |
 | scan | 8 clk chains and 1 pclk chain, balanced, by placement | 8 of 1,166 to 1,167 and 1 of 89, restitched by leaf after the tree | full-9, scripts/scan_shift.py on the final netlist |
 | SLVT share | at most 28% of cells | 4.32% in the final layout | full-9, scripts/slvt_share.py |
 | flip-flops behind clock gates | at least 90% | 95.9% (9,036 of 9,420) | full-9, scripts/gating_share.py on the final netlist |
